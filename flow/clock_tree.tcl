@@ -157,52 +157,76 @@ estimate_parasitics -placement
 
 # The bank clock gates get a tree of their own, built by hand, so that the
 # banks can be clocked ahead of their input registers: a branch of the clk
-# trunk to a spine buffer in the middle channel of the bank row, and one
-# buffer in each channel for the four gates there.
-# Each gate drives a bank clock pin of 25 fF alone, and is sized up for it.
+# trunk to a spine buffer at the middle of the bank block, and one buffer
+# at the clock pins of each channel for the gates of the banks that face
+# it. Each gate drives a bank clock pin of 25 fF alone, and is sized up
+# for it.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 foreach gate $bank_gates {
     $gate swapMaster $gate_master
 }
 
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend banks [list [[$inst getBBox] xMin] $inst]
-    }
-}
-set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
-
+# A bank's channel is the one its pin edge faces, in its own tier. Its
+# clock pins lie at the top of an unmirrored bank and at the foot of a
+# mirrored one.
 set channels {}
-foreach {west east} $banks {
-    set x     [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
-    set names [list [$west getName] [$east getName]]
-    set gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box    [$inst getBBox]
+    set orient [$inst getOrient]
+    set facing_east [expr {$orient in {MY R180}}]
+    set edge   [microns [expr {$facing_east ? [$box xMax] : [$box xMin]}]]
+    set centre [expr {$edge + ($facing_east ? 1 : -1) * 6.0}]
+    set pins_y [expr {$orient in {MX R180} ? [microns [$box yMin]] + 2.0 : [microns [$box yMax]] - 2.0}]
+    set key    [format "%.1f %.3f" $centre [microns [$box yMin]]]
+    dict for {known channel} $channels {
+        lassign $known known_x known_y
+        if {abs($known_x - $centre) < 3.0 && $known_y == [microns [$box yMin]]} {
+            set key $known
+        }
+    }
+    set gates  {}
     foreach gate $bank_gates {
-        if {[regsub {u_(read|write)_gate\.u_cell$} [$gate getName] u_macro] in $names} {
+        if {[regsub {u_(read|write)_gate\.u_cell$} [$gate getName] u_macro] eq [$inst getName]} {
             lappend gates $gate
         }
     }
-    lappend channels [list [microns $x] $gates]
+    if {[dict exists $channels $key]} {
+        lassign [dict get $channels $key] x y known
+        set gates [concat $known $gates]
+        set centre [expr {($x + $centre) / 2}]
+        set pins_y $y
+    }
+    dict set channels $key [list $centre $pins_y $gates]
 }
-set spine_y [expr {[microns [[[lindex $banks 0] getBBox] yMax]] - 4.0}]
 
-set spine_x   [lindex $channels [expr {[llength $channels] / 2}] 0]
+set sum_x 0.0
+set sum_y 0.0
+dict for {key channel} $channels {
+    lassign $channel x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set spine_x [expr {$sum_x / [dict size $channels]}]
+set spine_y [expr {$sum_y / [dict size $channels]}]
 set spine     [new_buffer bank_clock_spine_buffer $trunk_cell $spine_x $spine_y]
 set spine_net [new_net bank_clock_spine]
 [$spine findITerm A] connect [$block findNet clk_trunk]
 [$spine findITerm Y] connect $spine_net
 
 set index 0
-foreach channel $channels {
-    lassign $channel x gates
-    set buffer [new_buffer bank_clock_buffer_$index [lindex $tree_cells 0] $x $spine_y]
+dict for {key channel} $channels {
+    lassign $channel x y gates
+    set buffer [new_buffer bank_clock_buffer_$index [lindex $tree_cells 0] $x $y]
     set net    [new_net bank_clock_$index]
     [$buffer findITerm A] connect $spine_net
     [$buffer findITerm Y] connect $net
     foreach gate $gates {
         [$gate findITerm CLK] connect $net
     }
+    puts [format "Bank clock %d     %d gates at %.1f %.1f um" $index [llength $gates] $x $y]
     incr index
 }
 detailed_placement
@@ -320,7 +344,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 6
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement

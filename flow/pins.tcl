@@ -42,24 +42,37 @@ set core   [$block getCoreArea]
 set die_ux [microns [$die xMax]]
 set die_uy [microns [$die yMax]]
 
+# Extent of the bank block, and the top of each side edge that no bank
+# stands against
 set row_lx Inf
 set row_ux -Inf
-set row_ly Inf
+set top_ly -Inf
+set west_top [microns [$core yMax]]
+set east_top [microns [$core yMax]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set row_lx [expr {min($row_lx, [microns [$box xMin]])}]
         set row_ux [expr {max($row_ux, [microns [$box xMax]])}]
-        set row_ly [expr {min($row_ly, [microns [$box yMin]])}]
+        set top_ly [expr {max($top_ly, [microns [$box yMin]])}]
+        if {[microns [$box xMin]] < [microns [$core xMin]] + 2.0} {
+            set west_top [expr {min($west_top, [microns [$box yMin]] - 2.0)}]
+        }
+        if {[microns [$box xMax]] > [microns [$core xMax]] - 2.0} {
+            set east_top [expr {min($east_top, [microns [$box yMin]] - 2.0)}]
+        }
+    }
+}
+# Fill pins lie over the top tier.
+set north_lx Inf
+set north_ux -Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMin]] == $top_ly} {
+        set north_lx [expr {min($north_lx, [microns [[$inst getBBox] xMin]])}]
+        set north_ux [expr {max($north_ux, [microns [[$inst getBBox] xMax]])}]
     }
 }
 
-# ----------------------------------------------------------------------------
-# Pin order
-# ----------------------------------------------------------------------------
-
-# Each list runs from south to north (west and east edges) or from west to
-# east (north and south edges).
 set west_pins [port_bits {
     probe_valid probe_ready probe_tag
     probe_luma_x probe_luma_y probe_luma_width probe_luma_height
@@ -145,17 +158,27 @@ proc place_edge {pins edge layer low high max_pitch} {
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
 
-# Probe and sample pins face the logic south of the bank row.
-place_edge $west_pins  west  M4 $core_ly [expr {$row_ly - 2.0}] 0.96
-place_edge $east_pins  east  M4 $core_ly [expr {$row_ly - 2.0}] 0.96
-place_edge $north_pins north M5 $row_lx  $row_ux 0.96
+# Probe pins face the logic west of the bank block. Sample pins stand
+# beside the output queue's region where the floorplan made one.
+place_edge $west_pins  west  M4 $core_ly  $west_top 0.96
+set queue [$block findRegion u_output_queue_region]
+if {$queue ne "NULL"} {
+    set box    [lindex [$queue getBoundaries] 0]
+    set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set half   [expr {[llength $east_pins] * 0.48 / 2 + 0.5}]
+    set east_ly [expr {max($core_ly, min($centre - $half, $east_top - 2 * $half))}]
+    place_edge $east_pins east M4 $east_ly [expr {$east_ly + 2 * $half}] 0.48
+} else {
+    place_edge $east_pins east M4 $core_ly $east_top 0.96
+}
+place_edge $north_pins north M5 $north_lx $north_ux 0.96
 
 # Clocks stand apart at the corner on M7, which carries the clock trunk.
 set clock_pitch 2.0
 place_edge $clock_pins south M7 $core_lx [expr {$core_lx + 2 * $clock_pitch}] $clock_pitch
 
 set south_lx [expr {$core_lx + 3 * $clock_pitch}]
-place_edge $south_pins south M5 $south_lx [expr {$south_lx + 0.384 * [llength $south_pins]}] 0.384
+place_edge $south_pins south M5 $south_lx [expr {$south_lx + 0.192 * [llength $south_pins]}] 0.192
 
 # ----------------------------------------------------------------------------
 # Check

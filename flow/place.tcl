@@ -92,6 +92,44 @@ close $slots
 puts [format "Slice registers  %d of %d within 2 um of their slot (%.1f %%), worst %.2f um" \
     $near $lanes [expr {100.0 * $near / $lanes}] $worst]
 
+# Hold with ideal clocks, and the rotator's read data wires by half
+# perimeter
+report_worst_slack -min -digits 1
+set longest 0.0
+set longest_net ""
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match rdata_out* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach load [$net getITerms] {
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set length [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set total [expr {$total + $length}]
+        incr count
+        if {$length > $longest} {
+            set longest $length
+            set longest_net [$net getName]
+        }
+    }
+}
+puts [format "Read data wires  %d, mean %.1f um, longest %.1f um (%s)" \
+    $count [expr {$total / $count}] $longest $longest_net]
+
 # Congestion from a global route, not kept in the database
 set step [clock milliseconds]
 if {![check_routability -report_file $report_dir/place_routability.rpt]} {

@@ -28,7 +28,7 @@ set strip 0.072
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box  [$inst getBBox]
-        set edge [microns [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]]
+        set edge [microns [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]]
         create_obstruction -layer M5 -region [list [expr {$edge - $strip}] [microns [$box yMin]] \
             [expr {$edge + $strip}] [microns [$box yMax]]]
     }
@@ -56,7 +56,7 @@ report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 \
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement
 global_connect

@@ -66,21 +66,23 @@ foreach entry $lanes {
 # Slot grid
 # ----------------------------------------------------------------------------
 
-# The array spans the bank row and starts one row below it. Each bit takes
-# a band of five rows: word registers in the second, lane registers in the
-# fourth, and the rest left to the rotator logic.
+# The array spans the bank block and starts one row below the top tier of
+# banks. Each bit takes a band of five rows (four where the rows between
+# two tiers are too few): word registers in the second, lane registers in
+# the fourth, and the rest left to the rotator logic.
 set row_lx Inf
 set row_ux -Inf
-set row_ly Inf
+set row_ly -Inf
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set row_lx [expr {min($row_lx, [$box xMin])}]
         set row_ux [expr {max($row_ux, [$box xMax])}]
-        set row_ly [expr {min($row_ly, [$box yMin])}]
+        set row_ly [expr {max($row_ly, [$box yMin])}]
     }
 }
 
+# Rows that cross the whole block under the top tier, from the top down
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -90,12 +92,21 @@ foreach row [$block getRows] {
 }
 set rows [lmap entry [lsort -integer -decreasing -index 0 $rows] {lindex $entry 1}]
 
-set band_rows 5
+# Only rows next to each other form the array.
+set row_height [[[lindex $rows 0] getBBox] getDY]
+set next 1
+while {$next < [llength $rows] && [[[lindex $rows [expr {$next - 1}]] getBBox] yMin] \
+        - [[[lindex $rows $next] getBBox] yMin] == $row_height} {
+    incr next
+}
+set rows [lrange $rows 0 [expr {$next - 1}]]
+
+set gap_rows  1
 set word_row  1
 set lane_row  3
-set gap_rows  1
-if {[llength $rows] < $gap_rows + $bits * $band_rows} {
-    error "too few rows below the bank row for $bits bit bands"
+set band_rows [expr {min(5, ([llength $rows] - $gap_rows) / $bits)}]
+if {$band_rows < 4} {
+    error "[llength $rows] rows under the top tier are too few for $bits bit bands"
 }
 
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -138,8 +149,14 @@ proc free_site {row x width} {
     error "no free site near [microns $x] in row [$row getName]"
 }
 
-# Slots hold the widest scan flop, so the later swap keeps them apart.
-set slot_width [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth]
+# Each slot holds the scan flop that the later swap puts in its place.
+proc slot_width {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(L|SL)$} $master -> edge drive flavor]} {
+        error "slot register [$inst getName] is a $master"
+    }
+    return [[[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavor] getWidth]
+}
 
 set slot_file [open $build_dir/slice_slots.txt w]
 puts $slot_file "# instance slot_x_um slot_y_um"
@@ -150,11 +167,12 @@ proc slot_x {column} {
 }
 
 proc place_slots {entries row_offset} {
-    global rows band_rows gap_rows slot_width slot_file
+    global rows band_rows gap_rows slot_file
     foreach entry $entries {
         lassign $entry inst column bit
         set row [lindex $rows [expr {$gap_rows + $bit * $band_rows + $row_offset}]]
-        set x [free_site $row [expr {round([slot_x $column] - $slot_width / 2.0)}] $slot_width]
+        set width [slot_width $inst]
+        set x [free_site $row [expr {round([slot_x $column] - $width / 2.0)}] $width]
         set y [[$row getBBox] yMin]
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
