@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 
-open_clocked_stage route
+open_clocked_stage eco
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavor]
 
     set name   [$inst getName]
+    set group  [$inst getGroup]
     set status [$inst getPlacementStatus]
     set orient [$inst getOrient]
     lassign [$inst getLocation] x y
@@ -67,6 +68,9 @@ foreach inst [$block getInsts] {
     $flop setOrient $orient
     $flop setLocation $x $y
     $flop setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
     foreach {pin net} $pins {
         [$flop findITerm $pin] connect $net
     }
@@ -114,24 +118,58 @@ foreach inst [$block getInsts] {
 }
 
 # Flops are ordered on a path that runs up and down strips of the core, one
-# strip per chain, the aclk flops first. Cut into equal pieces, each chain
-# then keeps to one strip, and at most one chain changes clock.
+# strip per chain, the aclk flops first, so at most one chain changes clock.
+# The flops behind one clock gate stay together on the path, in the place of
+# their centre, because neighbours on different gates differ in clock
+# arrival by up to the tree's skew, and every such link would need hold
+# delay in shift.
 set core       [$block getCoreArea]
 set strip      [expr {double([$core dx]) / $chain_count}]
-set ordered    {}
+
+proc path_key {x y} {
+    global core strip
+    set column [expr {int(($x - [$core xMin]) / $strip)}]
+    return [list $column [expr {$column % 2 ? -$y : $y}] $x]
+}
+
+proc path_order {entries} {
+    set sorted [lsort -real -index 2 $entries]
+    set sorted [lsort -real -index 1 $sorted]
+    return [lsort -integer -index 0 $sorted]
+}
+
+set ordered {}
+set gate_groups 0
 foreach clock {aclk clk} {
-    set group [lsearch -all -inline -index 1 $flops $clock]
-    set keyed {}
-    foreach flop $group {
+    set groups {}
+    foreach flop [lsearch -all -inline -index 1 $flops $clock] {
         lassign $flop inst root x y
-        set column [expr {int(($x - [$core xMin]) / $strip)}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $height $x $flop]
+        dict lappend groups [[net_of $inst CLK] getName] $flop
     }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-        lappend ordered [lindex $entry 3]
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $members {
+            set sum_x [expr {$sum_x + [lindex $flop 2]}]
+            set sum_y [expr {$sum_y + [lindex $flop 3]}]
+        }
+        set count [llength $members]
+        lappend keyed [concat [path_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $members]]
+        incr gate_groups
+    }
+    foreach group [path_order $keyed] {
+        set inner {}
+        foreach flop [lindex $group 3] {
+            lassign $flop inst root x y
+            lappend inner [concat [path_key $x $y] [list $flop]]
+        }
+        foreach entry [path_order $inner] {
+            lappend ordered [lindex $entry 3]
+        }
     }
 }
+puts "Clock groups     $gate_groups"
 if {[llength $ordered] != [llength $flops]} {
     error "flops on clocks other than clk and aclk"
 }

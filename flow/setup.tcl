@@ -53,9 +53,13 @@ proc read_corner_libraries {} {
 }
 
 # Repairs keep to the cells that the platform routes well, and leave scan
-# flops and clock gates to the scan and clock steps.
+# flops and clock gates to the scan and clock steps. The platform's list
+# bars the hold delay cells (HB1 to HB4) with the other xp cells. They are
+# freed in LVT, so that hold repair can put one delay cell where it would
+# otherwise string several buffers.
 proc set_repair_cells {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL*}
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
 # ----------------------------------------------------------------------------
