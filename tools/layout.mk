@@ -6,7 +6,7 @@ LAYOUT_DIR     ?= build/flow
 LAYOUT_NETLIST ?= build/synth/yuv_sampler.v
 LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_THREADS ?= 8
-LAYOUT_CORE    ?= 158.976 99.36
+LAYOUT_CORE    ?= 133.056 83.16
 FLOW_HOME      ?= /opt/orfs/flow
 
 export FLOW_HOME
@@ -88,8 +88,11 @@ $(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/clo
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call layout_sum,flow/route.tcl) $(layout_common)
 	$(call layout_stage,route)
 
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(call layout_sum,flow/eco.tcl) $(layout_common)
+	$(call layout_stage,eco)
+
 # The finish stage writes final.odb, final.def and final.v.
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(call layout_sum,flow/finish.tcl) $(layout_common)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call layout_sum,flow/finish.tcl) $(layout_common)
 	$(call layout_stage,finish)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
@@ -126,6 +129,28 @@ clock-report: $(LAYOUT_DIR)/route.odb
 	    exit 1; \
 	fi
 
+# Hold buffers of the final database by class, and the flow's own slack
+# against that of the sign-off parasitics at each corner, path by path.
+# SPEF_DIR names the sign-off parasitics; without it the hold report uses
+# the flow's own extraction.
+SPEF_DIR ?=
+
+.PHONY: hold-report corner-compare
+hold-report: $(LAYOUT_DIR)/final.odb
+	@BUILD_DIR=$(LAYOUT_DIR) SPEF_DIR=$(SPEF_DIR) \
+	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/hold_report.tcl \
+	   > $(LAYOUT_DIR)/hold_report.log 2>&1 || { tail -20 $(LAYOUT_DIR)/hold_report.log; exit 1; }
+	@sed -n '/^Hold buffers/,/^Need/p' $(LAYOUT_DIR)/hold_report.log
+
+corner-compare: $(LAYOUT_DIR)/final.odb
+	@test -n "$(SPEF_DIR)" || { echo "corner-compare needs SPEF_DIR"; exit 1; }
+	@for corner in SS TT FF; do \
+	    BUILD_DIR=$(LAYOUT_DIR) SPEF_DIR=$(SPEF_DIR) COMPARE_CORNER=$$corner \
+	    laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/corner_compare.tcl \
+	    > $(LAYOUT_DIR)/corner_compare_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/corner_compare_$$corner.log; exit 1; }; \
+	    sed -n '/ten worst ends/,/^Corner compare/p' $(LAYOUT_DIR)/corner_compare_$$corner.log; \
+	done
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
@@ -135,13 +160,13 @@ layout: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/layout.png
 place: layout
 layout-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 
-layout_stages = floorplan pins power_grid slice_placement scan place clock_tree route route_failed final
+layout_stages = floorplan pins power_grid slice_placement scan place clock_tree route route_failed eco eco_failed final
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/sums $(LAYOUT_DIR)/reports
 	rm -f $(foreach stage,$(layout_stages),$(addprefix $(LAYOUT_DIR)/$(stage),.odb .def .log))
 	rm -f $(LAYOUT_DIR)/slice_slots.txt $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/layout.png
-	rm -f $(LAYOUT_DIR)/finish.log $(LAYOUT_DIR)/clock_report.log
+	rm -f $(LAYOUT_DIR)/finish.log $(LAYOUT_DIR)/clock_report.log $(LAYOUT_DIR)/eco_input.spef
 	rm -f $(addprefix $(LAYOUT_DIR)/final,.v .gds .gds.part .png)
 
 # ----------------------------------------------------------------------------
