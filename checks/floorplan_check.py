@@ -149,30 +149,55 @@ def check_macros(units, components, sizes, core, results):
         results.append(("floorplan_macros", False, "; ".join(problems)))
         return
     width, height = sizes[banks[0][4]]
-    tops = {round(y / units + height, 3) for x, y, orient, name, master in banks}
-    if len(tops) != 1 or abs(tops.pop() - core[3]) > 0.5:
-        problems.append("banks are not one row flush with the north core edge")
 
-    # pins lie on the west edge of an unflipped bank, so N faces west and FN east
+    # Two tiers of five against the north edge, the lower one mirrored about
+    # the horizontal axis and standing under the upper one, bank for bank.
+    tiers = {}
+    for bank in banks:
+        tiers.setdefault(bank[1], []).append(bank)
+    levels = sorted(tiers, reverse=True)
     channels = []
-    for left, right in zip(banks, banks[1:]):
-        gap = (right[0] - left[0]) / units - width
-        left_faces_east = left[2] in ("FN", "S")
-        right_faces_west = right[2] in ("N", "FS")
-        if left_faces_east and right_faces_west:
-            channels.append(gap)
-            if not CHANNEL_UM[0] <= gap <= CHANNEL_UM[1]:
-                problems.append(f"channel {left[3]} to {right[3]} is {gap:.2f} um")
-        elif not left_faces_east and not right_faces_west:
-            if gap > 0.5:
-                problems.append(f"back-to-back banks {left[3]} and {right[3]} stand {gap:.2f} um apart")
-        else:
-            problems.append(f"banks {left[3]} ({left[2]}) and {right[3]} ({right[2]}) face one way")
-    if len(channels) != 5:
-        problems.append(f"{len(channels)} pin channels, not 5")
+    if len(levels) != 2 or any(len(tiers[level]) != 5 for level in levels):
+        problems.append(f"banks stand in {len(levels)} tiers of {[len(tiers[level]) for level in levels]}, "
+                        "not two of five")
+    else:
+        upper, lower = (sorted(tiers[level]) for level in levels)
+        upper_top = levels[0] / units + height
+        if not 0 <= core[3] - upper_top <= 0.1:
+            problems.append(f"upper tier top at {upper_top:.3f} um, core top at {core[3]:.3f} um")
+        tier_gap = (levels[0] - levels[1]) / units - height
+        if not 0 <= tier_gap <= 0.1:
+            problems.append(f"tiers stand {tier_gap:.3f} um apart")
+        if [bank[0] for bank in upper] != [bank[0] for bank in lower]:
+            problems.append("lower tier banks do not stand under the upper tier banks")
+        mirrored = {"N": "FS", "FN": "S"}
+        for top, bottom in zip(upper, lower):
+            if top[2] not in mirrored or bottom[2] != mirrored[top[2]]:
+                problems.append(f"{bottom[3]} ({bottom[2]}) is not {top[3]} ({top[2]}) mirrored")
+
+        # pins lie on the west edge of a bank in N or FS, so FN and S face east
+        for tier in (upper, lower):
+            for left, right in zip(tier, tier[1:]):
+                gap = (right[0] - left[0]) / units - width
+                left_faces_east = left[2] in ("FN", "S")
+                right_faces_west = right[2] in ("N", "FS")
+                if left_faces_east and right_faces_west:
+                    channels.append(gap)
+                    if not CHANNEL_UM[0] <= gap <= CHANNEL_UM[1]:
+                        problems.append(f"channel {left[3]} to {right[3]} is {gap:.2f} um")
+                elif not left_faces_east and not right_faces_west:
+                    if gap > 0.5:
+                        problems.append(f"back-to-back banks {left[3]} and {right[3]} stand {gap:.2f} um apart")
+                else:
+                    problems.append(f"banks {left[3]} ({left[2]}) and {right[3]} ({right[2]}) face one way")
+            if tier[-1][2] not in ("FN", "S"):
+                problems.append(f"{tier[-1][3]} at the east end faces west")
+        if len(channels) != 4:
+            problems.append(f"{len(channels)} pin channels, not 4")
     results.append(("floorplan_macros", not problems,
                     "; ".join(problems) if problems else
-                    f"10 banks flush north, 5 channels of {min(channels):.2f} to {max(channels):.2f} um"))
+                    f"10 banks in two tiers flush north, 4 channels of {min(channels):.2f} to "
+                    f"{max(channels):.2f} um"))
 
     overlapping = 0
     for name, (master, status, x, y, orient) in components.items():

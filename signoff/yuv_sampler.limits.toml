@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000
+cells = 52000
 
 [limits]
 ir_drop_pct = 2
@@ -77,3 +77,12 @@ max    = 6.0
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max    = 23
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze: 52 % starting utilization, 1.6:1
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 11000
+max    = 12650

@@ -127,10 +127,10 @@ reason = "reserved register bits, which ignore writes"
 
 [[goal]]
 figure = "core_width_um"
-min    = 158.97
-max    = 158.98
+min    = 133.05
+max    = 133.06
 
 [[goal]]
 figure = "core_height_um"
-min    = 99.35
-max    = 99.37
+min    = 83.15
+max    = 83.17
