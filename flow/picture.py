@@ -7,10 +7,12 @@ import re
 
 import pya
 
-# Variables from the command line (-rd def=... -rd out=... -rd slots=...)
+# Variables from the command line (-rd def=... -rd out=... -rd slots=...
+# -rd crowded=...)
 def_file = globals()["def"]
 out_file = globals()["out"]
 slot_file = globals().get("slots", "")
+crowded_file = globals().get("crowded", "")
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -53,6 +55,7 @@ styles = [
     ("tap",     "#505050", "#505050"),
     ("bank",    "#8a8a8a", "#303030"),
     ("pin",     "#000000", "#000000"),
+    ("crowded", "#ff7f00", "#ff7f00"),
     ("outline", "#ffffff", "#000000"),
 ]
 
@@ -121,6 +124,13 @@ with open(def_file) as source:
                     x + pin_layer[2] + grow, y + pin_layer[3] + grow))
                 pin_layer = None
 
+# Crowded places of a routability report, in um
+if crowded_file:
+    with open(crowded_file) as report:
+        for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report.read()):
+            x0, y0, x1, y1 = (round(float(value) * units) for value in match.groups())
+            top.shapes(layers["crowded"]).insert(pya.Box(x0, y0, x1, y1))
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -136,7 +146,7 @@ for number, (kind, fill, frame) in enumerate(styles):
     node.source = f"{number + 1}/0@1"
     node.fill_color = int(fill[1:], 16)
     node.frame_color = int(frame[1:], 16)
-    node.dither_pattern = 1 if kind == "outline" else 0
+    node.dither_pattern = {"outline": 1, "crowded": 2}.get(kind, 0)
     node.width = 1
     view.insert_layer(view.end_layers(), node)
 view.max_hier()

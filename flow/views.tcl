@@ -34,9 +34,12 @@ file mkdir $view_dir
 
 # The abstract blocks every layer that the block uses over the whole die,
 # and keeps the signal pins and the supply pins on M9.
+# The netlist for timing leaves out the filler and tap cells, which have no
+# timing view. The netlist with supplies keeps them for layout checks.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-    write_verilog $view_dir/$design.v
+    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+        FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $view_dir/$design.v
     write_verilog -include_pwr_gnd $view_dir/$design.pg.v
 }
 
