@@ -263,8 +263,24 @@ views_files = $(addprefix $(VIEWS_DIR)/, \
 	slice_placement.tcl slice_slots.txt \
 	$(foreach corner,SS TT FF,yuv_sampler_$(corner).lib yuv_sampler_$(corner).spef))
 
-.PHONY: views views-clean
+.PHONY: views views-clean views-check
 views: $(views_files)
+
+# The views read back as the top reads them: the abstract and each corner's
+# timing model in a top of their own, the SPEF against the netlist, and the
+# abstract against the GDS.
+PYTHON_EXE ?= python3
+
+views-check: $(views_files)
+	@for corner in SS TT FF; do \
+	    echo "layout: views_check $$corner"; \
+	    VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(LAYOUT_DIR)/views_check VIEW_CORNER=$$corner \
+	    laypnr -threads $(VIEWS_THREADS) -no_splash -exit flow/views_check.tcl \
+	    > $(LAYOUT_DIR)/views_check_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_check_$$corner.log; exit 1; }; \
+	    grep -E "^(Block|Pins|Unconstrained|Netlist|worst slack|Macro)" $(LAYOUT_DIR)/views_check_$$corner.log || true; \
+	done
+	$(PYTHON_EXE) flow/views_compare.py --lef $(VIEWS_DIR)/yuv_sampler.lef --gds $(VIEWS_DIR)/yuv_sampler.gds \
+	    --bank-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
