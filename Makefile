@@ -72,6 +72,7 @@ final-checks: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 	$(MAKE) clock-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xprop
+	$(MAKE) views-check
 
 # Every level from the committed files: the layout to GDS, the views, the
 # sign-off command and the own checks. Each part runs even when one before
