@@ -4,12 +4,18 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage           [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "route"}]
+set stage           [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
 set skew_limit      [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0}]
 
+# The routed wires are extracted once and read back for each corner, so
+# both corners are annotated.
 open_clocked_stage $stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set spef_file $build_dir/clock_report.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef -corner slow $spef_file
+read_spef -corner fast $spef_file
 
 # Arrivals are taken at the rising edge, midway between early and late, from
 # the clock pin at the southwest corner. Skew counts register clock pins
