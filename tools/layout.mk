@@ -116,7 +116,7 @@ CLOCK_SKEW_LIMIT      ?= 80
 CLOCK_INSERTION_LIMIT ?= 350
 
 .PHONY: clock-report
-clock-report: $(LAYOUT_DIR)/route.odb
+clock-report: $(LAYOUT_DIR)/final.odb
 	@echo "layout: clock_report"
 	@if BUILD_DIR=$(LAYOUT_DIR) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
@@ -135,12 +135,20 @@ clock-report: $(LAYOUT_DIR)/route.odb
 # the flow's own extraction.
 SPEF_DIR ?=
 
-.PHONY: hold-report corner-compare
+.PHONY: hold-report corner-compare port-report
 hold-report: $(LAYOUT_DIR)/final.odb
 	@BUILD_DIR=$(LAYOUT_DIR) SPEF_DIR=$(SPEF_DIR) \
 	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/hold_report.tcl \
 	   > $(LAYOUT_DIR)/hold_report.log 2>&1 || { tail -20 $(LAYOUT_DIR)/hold_report.log; exit 1; }
 	@sed -n '/^Hold buffers/,/^Need/p' $(LAYOUT_DIR)/hold_report.log
+
+port-report: $(LAYOUT_DIR)/final.odb
+	@for corner in SS TT FF; do \
+	    BUILD_DIR=$(LAYOUT_DIR) SPEF_DIR=$(SPEF_DIR) PORT_CORNER=$$corner \
+	    laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/port_report.tcl \
+	    > $(LAYOUT_DIR)/port_report_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/port_report_$$corner.log; exit 1; }; \
+	    sed -n '/^Port slack/,/^Port report/p' $(LAYOUT_DIR)/port_report_$$corner.log; \
+	done
 
 corner-compare: $(LAYOUT_DIR)/final.odb
 	@test -n "$(SPEF_DIR)" || { echo "corner-compare needs SPEF_DIR"; exit 1; }
