@@ -10,21 +10,24 @@ YUV Sampler Floorplan
 ========
 
 The ``yuv_sampler`` block is laid out as one flat ASAP7 block. Its ten
-``fakeregfile_128x64`` banks stand upright in one row against the north
-edge of the core, as five back-to-back pairs, and the two banks of a pair
-face their pins into a shared channel. The word rotation and lane registers
-sit in a bit-sliced array directly south of the bank row. The rest of the
-logic is placed freely below it, with the probe pins on the west edge, the
-fill pins on the north edge over the bank row, the sample pins on the east
-edge, and the clocks, resets, register port and scan ports at the west end
-of the south edge.
+``fakeregfile_128x64`` banks stand upright in two tiers of five against the
+north edge of the core, the lower tier mirrored about the horizontal axis,
+and in each tier two pairs of banks face their pins into a shared channel.
+The word rotation and lane registers sit in a bit-sliced array directly
+south of the bank block. The row filter, plane accumulator, normalizer and
+output queue follow the data from the east end of that array to the sample
+pins, in regions stacked from the south in the strip east of the banks.
+The probe queue, sequencer and register block are placed freely west of
+the banks, with the probe pins on the west edge, the fill pins on the
+north edge over the bank block, the sample pins on the east edge beside
+the output queue, and the clocks, resets, register port and scan ports at
+the west end of the south edge.
 
-The layout flow runs in nine stages, each reading the database of the stage
-before it: floorplan, pins, power grid, slice placement, scan, placement,
-clock tree, route and finish.
-The figures below are those of the floorplan as built from the current
-netlist. The outline is computed from the netlist until RTL freeze, when
-it is recorded and fixed.
+The layout flow runs in ten stages, each reading the database of the
+stage before it: floorplan, pins, power grid, slice placement, scan,
+placement, clock tree, route, ECO and finish. Figures in this document
+are those of the outline-52 run (commit e4aa164) unless another run is
+named.
 
 2 Outline
 =========
@@ -37,72 +40,91 @@ four sides.
    ==========================  ====================  ===================
    Quantity                    Value                 Rule
    ==========================  ====================  ===================
-   Die                         163.296 x 103.680 um  core plus margins
-   Core                        158.976 x  99.360 um  Section 2.1
+   Die                         137.376 x  87.480 um  core plus margins
+   Die area                    12,018 um2            goal 11,000 to 12,650
+   Core                        133.056 x  83.160 um  Section 2.1
    Core margin                 2.16 um               eight rows
-   Rows                        368 of 0.27 um        ``asap7sc7p5t``
-   Standard-cell area          3,340.6 um2           netlist as read
+   Rows                        308 of 0.27 um        ``asap7sc7p5t``
+   Standard-cell area          2,973.8 um2           netlist as read
    Macro area                  2,809.0 um2           10 x 8.36 x 33.6 um
-   Starting utilization        38.9 %                cells and banks
+   Starting utilization        52.3 %                cells and banks
    ==========================  ====================  ===================
 
 2.1 Sizing
 ----------
 
 The core area is the standard-cell area and the bank area divided by the
-starting utilization of 52 %, at an aspect of 1.6:1 (wide). The bank row
-must also fit across the core with 4.32 um to spare at each end, so the
-width is the larger of the two. The height is then rounded up to a step of
-2.16 um and the width to a step of 0.432 um, at the same aspect.
-Once the outline is recorded, its core size is given to the floorplan
-stage, which then keeps it whatever the netlist.
-
-The steps keep everything on its grid. 0.432 um is a whole number of sites
+starting utilization of 52 %, at an aspect of 1.6:1 (wide). The height is
+rounded to a step of 1.08 um (four rows) and the width to a step of
+0.432 um, at the same aspect. 0.432 um is a whole number of sites
 (0.054 um), M1 and M3 tracks (0.036 um) and M4 and M5 tracks (0.048 um).
-2.16 um is eight rows (0.27 um) and 45 M4 tracks, so a bank whose top is
-flush with the core edge puts its M4 pins (0.144 um apart from 0.060 um)
-on M4 tracks (0.048 um apart from 0.012 um).
+The outline is recorded with the frozen RTL and given to the floorplan
+stage as its core size, which it then keeps whatever the netlist. The
+checked starting utilization, with the tap cells, is 52.5 %.
 
-With the present netlist, 52 % gives a core of 137 x 86 um, which is
-narrower than the bank row, so the bank row sets the width and the
-utilization starts at 38.9 %. The architecture's estimate of 5,300 um2 of
-cells gives the same 158 x 99 um core at 52 %.
+3 Bank block
+============
 
-3 Bank row
-==========
+3.1 Choice of arrangement
+-------------------------
 
-3.1 Placement
+Three arrangements were built from the data flow and taken through
+placement, the clock tree and routing on the full netlist. The
+floorplan script keeps all three, selected by a setting, and the record
+of the bank arrangement trials in ``runs/`` gives their figures. The two
+tiers against the north edge gave the lowest routed wirelength
+(256 mm against 277 and 282) and the fewest hold cells, with routed
+setup and hold as good as the others, and were chosen.
+
+.. table::
+
+   =========  ==================================================================
+   Setting    Arrangement
+   =========  ==================================================================
+   ``tiers``  two tiers of five against the north edge, the lower tier
+              mirrored, the lane array south of both (chosen)
+   ``split``  the upper tier against the north edge, the lower tier mirrored
+              against the south edge, the lane array between them
+   ``row``    one row of ten across the core with channels of 9.8 um that
+              carry wires only
+   =========  ==================================================================
+
+3.2 Placement
 -------------
 
-The banks are placed in name order from west to east. The west bank of
-each pair is mirrored (MY), so its pins face east, and the east bank is
-unmirrored (R0), so its pins face west. Every bank is on the site grid,
-flush with the north core edge, and fixed. The positions are listed below
-(lower left corner).
+Banks 0 to 4 form the upper tier and banks 5 to 9 the lower one, from
+west to east. In each tier the west bank of a pair is mirrored so its
+pins face east, the east bank is not, and the two face a shared channel.
+The fifth bank stands back to back with the last pair and faces east into
+the rows of the datapath strip. The lower tier is the upper one mirrored
+about the horizontal axis (MY becomes R180, R0 becomes MX), so every
+channel runs through both tiers. Every bank stands on the M4 track pitch
+(0.048 um), the mirrored ones half a pitch up, so that all bank pins lie
+on M4 tracks. The positions are listed below (lower left corner).
 
 .. table::
 
    ====================================  ======  ========  =======  =========
    Instance                              Orient  x (um)    y (um)   Pin edge
    ====================================  ======  ========  =======  =========
-   ``u_staging_buffer.g_bank[0]...``     MY        7.236   67.920   east
-   ``u_staging_buffer.g_bank[1]...``     R0       28.620   67.920   west
-   ``u_staging_buffer.g_bank[2]...``     MY       36.990   67.920   east
-   ``u_staging_buffer.g_bank[3]...``     R0       58.374   67.920   west
-   ``u_staging_buffer.g_bank[4]...``     MY       66.744   67.920   east
-   ``u_staging_buffer.g_bank[5]...``     R0       88.128   67.920   west
-   ``u_staging_buffer.g_bank[6]...``     MY       96.498   67.920   east
-   ``u_staging_buffer.g_bank[7]...``     R0      117.882   67.920   west
-   ``u_staging_buffer.g_bank[8]...``     MY      126.252   67.920   east
-   ``u_staging_buffer.g_bank[9]...``     R0      147.636   67.920   west
+   ``u_staging_buffer.g_bank[0]...``     MY       37.746   51.696   east
+   ``u_staging_buffer.g_bank[1]...``     R0       59.130   51.696   west
+   ``u_staging_buffer.g_bank[2]...``     MY       67.554   51.696   east
+   ``u_staging_buffer.g_bank[3]...``     R0       88.938   51.696   west
+   ``u_staging_buffer.g_bank[4]...``     MY       97.362   51.696   east
+   ``u_staging_buffer.g_bank[5]...``     R180     37.746   18.072   east
+   ``u_staging_buffer.g_bank[6]...``     MX       59.130   18.072   west
+   ``u_staging_buffer.g_bank[7]...``     R180     67.554   18.072   east
+   ``u_staging_buffer.g_bank[8]...``     MX       88.938   18.072   west
+   ``u_staging_buffer.g_bank[9]...``     R180     97.362   18.072   east
    ====================================  ======  ========  =======  =========
 
 Each instance name ends in ``.u_bank.u_macro``.
 
-3.2 Widths
+3.3 Widths
 ----------
 
-The widths across the bank row are listed below.
+The widths across the bank block are listed below.
 
 .. table::
 
@@ -114,57 +136,118 @@ The widths across the bank row are listed below.
    Back-to-back gap               0.064 um  a bank and 18 nm of spacing, rounded
                                             up to 156 sites
    Pair pitch                    29.808 um  396 + 156 sites
-   Bank row                     148.976 um  4 pair pitches, a channel and 2 banks
-   End of row, west               4.968 um  half the spare width, on sites
-   End of row, east               5.032 um  the rest
+   Tier                          67.976 um  2 pair pitches and a bank
+   West of the block             35.586 um  south pins and clock pins, Section 5
+   East of the block (strip)     28.424 um  datapath regions, Section 4
    Row halo around banks          1.080 um  20 sites
    Rows in a channel             10.854 um  channel less the halos, on sites
    ===========================  ==========  =====================================
 
-Rows are cut 1.08 um from every bank edge, so cells keep clear of the bank
-pins and the router has room to leave them on M4.
+The block starts far enough east to leave the south pins west of it. Rows
+are cut 1.08 um from every bank edge, so cells keep clear of the bank pins
+and the router has room to leave them on M4. The tiers stand 0.024 um
+apart, so no row runs between them.
 
-3.3 Taps
+3.4 Channel tracks
+------------------
+
+A channel is 13.024 um wide. Its vertical tracks are 361 on M3
+(0.036 um), 271 on M5 (0.048 um) and 203 on M7 (0.064 um), 835 in all,
+less about 12 M5 and 3 M7 tracks under the supply straps. The nets that
+cross the foot of each channel, with a pin in the channel or on a bank
+facing it above the foot and another pin below it, were counted on the
+placement of the bank arrangement trials.
+
+.. table::
+
+   ===================================  ====  ==================  =======
+   Channel                              Tier  Nets at the foot    Tracks
+   ===================================  ====  ==================  =======
+   banks 0 and 1, 5 and 6 (x = 46.1)    both  175                 835
+   banks 2 and 3, 7 and 8 (x = 75.9)    both  321                 835
+   east of banks 4 and 9 (x = 105.7)    both  337                 834
+   ===================================  ====  ==================  =======
+
+No channel uses more than 40 % of its vertical tracks at its foot. M5 and
+above also run over the banks, whose obstructions end at M4. The global
+route of the placement found no crowded place in the channels or at their
+mouths.
+
+3.5 Taps
 --------
 
 The tap placer puts ``TAPCELL_ASAP7_75t_L`` cells in a checkerboard with a
 distance of 25 um, so each well sees a tap every 25 um and the first one
 25 um from the start of a row. Rows that are too short for the pattern,
-such as the channel rows, get one tap in their middle. The floorplan
-script then checks every row piece in both of its wells, which it shares
-with the rows above and below, and places taps of its own in any piece
-where a point lies more than 28 um from a tap. In this floorplan it placed
-four, in the row pieces that the bank halo cuts at the foot of the
-channels. The worst distance elsewhere is 25.0 um, against the sign-off
-rule of 30 um.
+such as the channel rows, get one tap in their middle (508 of them). The
+floorplan script then checks every row piece in both of its wells, which
+it shares with the rows above and below, and places taps of its own in any
+piece where a point lies more than 28 um from a tap. In this floorplan it
+placed none. The worst distance is 25.0 um, against the sign-off rule of
+30 um.
 
-4 Pins
+4 Datapath regions
+==================
+
+The four units after the lane array get one region each, written by the
+floorplan script, stacked from the south in the strip east of the bank
+block (x = 106.8 to 135.2 um). The placer keeps other cells out of a
+region. A unit's region therefore holds its registers, found by name, and
+every logic cell whose loads are all that unit's registers or its own
+logic, found by tracing the netlist. Each region is as tall as its cells'
+area needs at 55 % density. Logic shared between units, and the clock and
+repair cells that later stages add, stay free.
+
+.. table::
+
+   ========================  ======  ==========  ==============  =====================================
+   Unit                      Cells   Area (um2)  y (um)          Reason for its place
+   ========================  ======  ==========  ==============  =====================================
+   ``u_row_filter``          3,547   480.6       2.2 to 32.9     beside the east end of the lane
+                                                                 array, whose 320 lane bits it reads
+   ``u_plane_accumulator``   2,926   381.2       32.9 to 57.5    next to the filter, whose row sums it
+                                                                 takes each cycle
+   ``u_normalizer``          1,904   270.9       57.5 to 75.1    after the accumulator, before the
+                                                                 queue
+   ``u_output_queue``          411    77.3       75.1 to 80.2    last, beside the sample pins
+   ========================  ======  ==========  ==============  =====================================
+
+Without the regions the placer put the filter and accumulator west of the
+lane array, near the sequencer that feeds them the row weights, and the
+datapath ended about 100 um from the sample pins. With regions that held
+only the registers, the logic was kept out of its own region and setup
+missed by 178 ps at placement. With the regions above, the routed block
+meets setup. The row weights now cross the bank block from the sequencer
+to the accumulator, and that path is the worst setup path after routing.
+
+5 Pins
 ======
 
 The pins are placed by a fixed order, by interface and then by bus bit,
 the lowest bit first. They are spread at a whole number of tracks apart
 over the span listed. West and east lists run from south to north, north
-and south lists from west to east. The probe and sample pins face the
-logic south of the bank row, and the fill pins lie over the bank row.
+and south lists from west to east. The probe pins face the sequencer and
+probe queue, the fill pins lie over the upper tier of banks, and the sample
+pins stand beside the output queue's region.
 
 .. table::
 
    ======  =====  =====  =================  ========  ====================================
    Edge    Layer  Pins   Span (um)          Pitch     Order
    ======  =====  =====  =================  ========  ====================================
-   West    M4     151    5.244 to 62.844    0.384 um  ``probe_valid``, ``probe_ready``,
+   West    M4     151    4.140 to 83.340    0.528 um  ``probe_valid``, ``probe_ready``,
                                                       ``probe_tag``, ``probe_luma_x``,
                                                       ``_y``, ``_width``, ``_height``,
                                                       ``_frac``, ``_recip``, then the
                                                       same six for chroma
-   North   M5     270    10.620 to 152.652  0.528 um  ``fill_valid``, ``fill_ready``,
+   North   M5     270    39.468 to 104.028  0.240 um  ``fill_valid``, ``fill_ready``,
                                                       ``fill_plane``, ``fill_row``,
                                                       ``fill_word``, ``fill_data``
-   East    M4     48     11.484 to 56.604   0.960 um  ``sample_valid``, ``sample_ready``,
+   East    M4     48     62.028 to 84.588   0.480 um  ``sample_valid``, ``sample_ready``,
                                                       ``sample_y``, ``sample_cb``,
                                                       ``sample_cr``, ``sample_tag``
    South   M7     2      3.216 to 5.200     1.984 um  ``clk``, ``aclk``
-   South   M5     133    8.364 to 59.052    0.384 um  ``rst_n``, ``aresetn``, AXI write
+   South   M5     133    11.436 to 30.444   0.144 um  ``rst_n``, ``aresetn``, AXI write
                                                       address, write data, response,
                                                       read address and read data
                                                       channels in the order of YUV
@@ -176,7 +259,7 @@ logic south of the bank row, and the fill pins lie over the bank row.
 The clocks stand apart at the southwest corner on M7, the layer of the
 clock trunk. Every pin is 0.48 um long, at the layer's least width.
 
-5 Power grid
+6 Power grid
 ============
 
 Signals are routed on M2 to M7. M1 carries the cell pins and rails. The
@@ -208,33 +291,34 @@ more than a third of the layer with each rail. The cut pitches keep the
 via arrays of V6 and V8 at the spacing that the layout checks need. Both
 supply nets pass the grid's connectivity check after the power grid stage.
 
-6 Slice array
+7 Slice array
 =============
 
 The word rotation registers (``u_lane_rotator.word_texel_q[row][texel][bit]``,
 380 flops) and the lane registers (``u_lane_rotator.lane_q[lane][bit]``,
 320 flops) are placed at computed slots before any other placement, and
 fixed there (FIRM), so later placement and legalization build the rotator
-logic around them. Each slot holds the widest scan flop (SDFHx4), so the
-scan swap keeps the slots apart.
+logic around them. Each slot is as wide as the scan flop that the scan
+swap puts in its place (SDFHx1), so the swap keeps the slots apart.
 
-6.1 Columns
+7.1 Columns
 -----------
 
-The array spans the bank row in 40 columns of 3.719 um from x = 7.236 um,
-20 for each footprint row: one for each texel that a lane can select,
-including the last container, which a shift never reaches and which is not
-kept. A column c is centred at x = 7.236 + 3.719 (c + 0.5) um. Word
-register (row r, texel t) stands in column 20 r + t. Lane l stands in the
-middle of the four texels that it selects from, at
-x = 7.236 + 3.719 (20 floor(l / 16) + l mod 16 + 2) um, so lane 0 is at
-14.674 um and lane 31 at 144.839 um.
+The array spans the bank block in 40 columns of 1.699 um from
+x = 37.746 um, 20 for each footprint row: one for each texel that a lane
+can select, including the last container, which a shift never reaches and
+which is not kept. A column c is centred at x = 37.746 + 1.699 (c + 0.5) um.
+Word register (row r, texel t) stands in column 20 r + t. Lane l stands in
+the middle of the four texels that it selects from, at
+x = 37.746 + 1.699 (20 floor(l / 16) + l mod 16 + 2) um, so lane 0 is at
+41.145 um and lane 31 at 100.624 um.
 
-6.2 Rows
+7.2 Rows
 --------
 
 Each bit has a band of five rows, starting one row below the last full row
-under the banks and running south, with bit 0 nearest the banks. The word
+under the bank block and running south, with bit 0 nearest the banks. The
+script takes four rows a band where the rows are too few for five. The word
 registers of a bit stand in the band's second row, its lane registers in
 the fourth, and the other rows are left to the rotator logic. The rows of
 each bit are listed below (lower edge of the row).
@@ -244,32 +328,36 @@ each bit are listed below (lower edge of the row).
    =====  ===========  ===========
    Bit    Word y (um)  Lane y (um)
    =====  ===========  ===========
-   0      65.880       65.340
-   1      64.530       63.990
-   2      63.180       62.640
-   3      61.830       61.290
-   4      60.480       59.940
-   5      59.130       58.590
-   6      57.780       57.240
-   7      56.430       55.890
-   8      55.080       54.540
-   9      53.730       53.190
+   0      15.930       15.390
+   1      14.580       14.040
+   2      13.230       12.690
+   3      11.880       11.340
+   4      10.530       9.990
+   5      9.180        8.640
+   6      7.830        7.290
+   7      6.480        5.940
+   8      5.130        4.590
+   9      3.780        3.240
    =====  ===========  ===========
 
 A slot that would overlap a tap moves to the nearest free site. The
 placement stage measures each register against its slot, and at least
 95 % of them must lie within 2 um of it in the final database.
 
-7 Scan chains
+8 Scan chains
 =============
 
 Every flop is replaced by its scan twin (DFFHQNx\ *n* by SDFHx\ *n*) after
 the floorplan, with SE on ``scan_en``. After a first global placement the
 flops are stitched by location into 16 chains whose lengths differ by one
 flop at most. The order runs up and down 16 vertical strips of the core,
-with the ``aclk`` flops first, so each chain keeps to about one strip and
-only the chain that crosses from ``aclk`` to ``clk`` gets a lockup latch
-(DLLx1, clocked by the flop ahead of it). Each chain runs from
+with the ``aclk`` flops first, so only the chain that crosses from
+``aclk`` to ``clk`` gets a lockup latch (DLLx1, clocked by the flop ahead
+of it). The flops behind one clock gate (79 groups) stay together on that
+path, at the place of their centre, so that neighbours in a chain share a
+branch of the clock tree. Neighbours on different gates differ in arrival
+by up to the tree's skew, and in the first floorplan such links were the
+largest class of hold buffers (2,006 of 5,058). Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, and its last flop takes the place of the
 tie that held the scan output low.
 
@@ -278,20 +366,20 @@ chains, their flops in shift order and their lockup latches are written to
 ``scan_chains.txt`` in the flow's build folder, and the scan stage traces
 every chain from input to output before it writes its database.
 
-8 Placement
+9 Placement
 ===========
 
 Placement is timing driven at a target density of 0.65, with ideal clocks
 and the functional constraints. Every tie output gets its own tie cell
 beside its load, so the write masks, which are tied high, do not share one
-net across the bank row. The ports are buffered, the design is repaired
+net across the bank block. The ports are buffered, the design is repaired
 for slew, capacitance and fanout, and the cells are legalized. The
 placement stage reports the area, the setup slack, the worst paths, the
 slot distances of the slice array and a global route of the placement,
 which is not kept in the database.
 
-9 Clock tree
-============
+10 Clock tree
+=============
 
 Both clocks enter on M7 at the southwest corner and are built to one
 insertion delay, because every transfer between them is timed as a
@@ -306,60 +394,70 @@ together. The ``aclk`` registers lie near the pins, so BUFx4 buffers ahead
 of the ``aclk`` tap bring their mean arrival to that of ``clk`` at the slow
 corner.
 
-9.1 Bank clocks
----------------
+10.1 Bank clocks
+----------------
 
 The bank clock gates (``u_read_gate`` and ``u_write_gate`` of each bank)
 are kept out of the register tree and get a tree of their own. A branch of
-the ``clk`` trunk feeds a spine buffer in the middle channel of the bank
-row, which drives one buffer in each of the five channels, and each of
-these drives the four gates of its channel. The gates are sized to ICGx5,
+the ``clk`` trunk feeds a spine buffer at the middle of the bank block,
+which drives one buffer for each channel of each tier, at the clock pins
+of its banks (the top of an upper bank, the foot of a lower one). Each of
+these drives the gates of the banks that face its channel: four for a
+pair, two for the east bank of a tier, six buffers in all. The gates are sized to ICGx5,
 since each drives a bank clock pin of 25 fF alone. Delay buffers ahead of
 the spine and ahead of single gates set the lead of each bank clock pin
 over the mean arrival of the registers that drive the bank's inputs to
 40 ps, within 5 ps, at the fast corner, where the bank's input hold of
 50 ps binds. The same tree leads by about 55 ps at the slow corner.
 
-9.2 Figures
------------
+10.2 Figures
+------------
 
-The figures of the clock tree stage of the hold-margin run (commit 827ff54)
-are listed below, on estimated wires.
-Arrivals are taken at the rising edge from the clock pin, midway between
-the early and the late arrival, and skew counts register clock pins only.
-The insertion delay is the latest arrival.
-
-.. table::
-
-   =====  ======  ==========  ==============  =========
-   Clock  Corner  First (ps)  Insertion (ps)  Skew (ps)
-   =====  ======  ==========  ==============  =========
-   clk    SS           220.6           244.7       24.1
-   clk    FF           146.5           167.3       20.8
-   aclk   SS           240.9           245.5        4.6
-   aclk   FF           154.2           158.3        4.2
-   =====  ======  ==========  ==============  =========
-
-Timing repair after the tree, with a hold margin of 12 ps, added 3,943
-hold buffers, most of them on input ports, whose minimum delay counts from
-the mean arrival of the tree. The worst setup slack is then 11.4 ps and the
-worst hold slack 12.0 ps over both corners, on estimated wires. The clock report of the routed
-database measures the same figures on extracted wires and fails where they
-pass the skew and insertion limits of the specification. On the routed
-database of the hold-margin run (commit 827ff54) it gave the figures below.
-Hold repair there works to a margin of 12 ps, and the final database holds
-5,058 hold buffers.
+The figures of the clock tree stage of the outline-52 run (commit e4aa164)
+are listed below, on estimated wires. Arrivals are taken at the rising
+edge from the clock pin, midway between the early and the late arrival,
+and skew counts register clock pins only. The insertion delay is the
+latest arrival.
 
 .. table::
 
    =====  ======  ==========  ==============  =========
    Clock  Corner  First (ps)  Insertion (ps)  Skew (ps)
    =====  ======  ==========  ==============  =========
-   clk    SS           231.5           259.4       27.9
-   clk    FF           157.4           180.6       23.3
-   aclk   SS           241.1           245.4        4.3
-   aclk   FF           154.3           158.0        3.7
+   clk    SS           214.3           243.7       29.4
+   clk    FF           141.0           164.4       23.4
+   aclk   SS           216.1           228.4       12.4
+   aclk   FF           137.8           145.7        7.9
    =====  ======  ==========  ==============  =========
 
-The bank clock pins lead their input registers by 50.0 to 66.7 ps at SS
-and by 36.0 to 47.4 ps at FF.
+The clock report of the routed database measures the same figures on
+extracted wires, and fails where they pass the skew and insertion limits
+of the specification. On the outline-52 run it gave the figures below.
+
+.. table::
+
+   =====  ======  ==========  ==============  =========
+   Clock  Corner  First (ps)  Insertion (ps)  Skew (ps)
+   =====  ======  ==========  ==============  =========
+   clk    SS           216.8           253.3       36.5
+   clk    FF           143.9           174.9       31.0
+   aclk   SS           215.1           227.0       11.9
+   aclk   FF           137.3           145.0        7.7
+   =====  ======  ==========  ==============  =========
+
+The bank clock pins lead their input registers by 49.3 to 73.9 ps at SS
+and by 35.6 to 52.7 ps at FF.
+
+11 Hold repair and ECO
+======================
+
+Hold repair after the tree and on the global routes works to a margin of
+6 ps. It may use the kit's LVT hold delay cells (HB1 to HB4), which the
+platform's don't-use list bars with the other xp cells, so one delay cell
+takes the place of a string of buffers. The ECO stage then extracts the
+routed wires once, annotates both corners from that extraction, repairs
+setup to 0 and hold to 8 ps at FF with the cells already placed held in
+place, and routes the changed nets again. The 8 ps leave the 4 to 6 ps
+that flat timing at the top can take from the block's hold. In the
+outline-52 run the ECO added 681 cells, and the final database holds
+2,599 hold cells, all of them delay cells.

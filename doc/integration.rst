@@ -10,11 +10,16 @@ YUV Sampler Integration
 ========
 
 The ``yuv_sampler`` block is delivered to the chip as a flat hard block of
-163.296 x 103.680 um on ASAP7, with ten ``fakeregfile_128x64`` banks
+137.376 x 87.480 um on ASAP7, with ten ``fakeregfile_128x64`` banks
 inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 100 C). The top places it as one macro, joins its supply pins on M9, drives
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
+
+Every figure in this document is from the release run (commit c0d1f1e,
+``runs/release_1_0.rst``) unless another run is named. Figures that rest
+on the banks' typical-only timing view or on the 2.0 mW assumed for each
+bank are marked as estimates.
 
 2 Views
 =======
@@ -22,8 +27,8 @@ through its Liberty views at three corners.
 2.1 Files
 ---------
 
-Every view is written from the final layout database and is found in
-``build/views``. The files are listed below.
+Every view is written from the final layout database by ``make views``
+and is found in ``build/views``. The files are listed below.
 
 .. table::
 
@@ -38,11 +43,16 @@ Every view is written from the final layout database and is found in
    ``yuv_sampler_SS.spef``         Parasitics of every net, one file for each corner
    ``yuv_sampler_TT.spef``
    ``yuv_sampler_FF.spef``
-   ``yuv_sampler.v``               Netlist without supply connections, for integration
-   ``yuv_sampler.pg.v``            Netlist with VDD and VSS connected, for layout checks
-   ``yuv_sampler.gds``             Layout of the finished block
+   ``yuv_sampler.v``               Netlist without supply connections, filler or tap cells,
+                                   for timing at the top
+   ``yuv_sampler.pg.v``            Netlist with every cell and VDD and VSS connected, for
+                                   layout checks
+   ``yuv_sampler.gds``             Layout of the finished block, each bank an empty cell of
+                                   its LEF name for the chip's merge
    ``func.sdc``                    Functional constraints of the block
    ``shift.sdc``                   Scan shift constraints of the block
+   ``slice_placement.tcl``         Slice placement script, as the block's flow runs it
+   ``slice_slots.txt``             Slot of every scripted register, as that script wrote it
    ==============================  ==========================================================
 
 Each Liberty file holds one cell, ``yuv_sampler``, in a library named after
@@ -52,33 +62,48 @@ together at the top.
 2.2 Generation
 --------------
 
-``make views`` builds every file. Each corner is written in a session of
-its own, with only that corner's cell libraries loaded, because a session
-with several corners gives every view the slow clock-to-output and would
-hide hold misses at the top. The slow corner's session also writes the
-abstract and both netlists. The GDS and the constraints are copies of the
-finishing stage's layout and of the block's constraint files.
+Each corner is written in a session of its own, with only that corner's
+cell libraries loaded, because a session with several corners gives every
+view the slow clock-to-output and would hide hold misses at the top. The
+slow corner's session also writes the abstract and both netlists. The
+constraints are those of ``func.sdc`` without the ``set_driving_cell``
+line, because the timing model can count an input's driving cell into its
+arcs, the clock pins' included, and the top adds its own drivers. The
+clocks are propagated through the built tree, so the port budgets count
+from its mean arrival. The routed metal is extracted with the platform's
+extraction rules, written as SPEF and read back, and the timing model is
+written from the extracted design. The arcs carry the block's on-chip
+variation derates and no clock uncertainty, which the top adds for its own
+clocks. The abstract blocks every metal layer that the block uses (M1 to
+M9) over the whole die, so the top routes around the block and reaches it
+only at its pins.
 
-Each session reads the LVT and SLVT libraries of its corner and the bank's
-view, then the final database. The constraints are those of ``func.sdc``
-without the ``set_driving_cell`` line, written to the build folder at each
-run. The driver is left out because the timing model can count an input's
-driving cell into its arcs, the clock pins' included, and the top adds its
-own drivers. The clocks are
-propagated through the built tree, so the port budgets count from its mean
-arrival. The routed metal is extracted with the platform's extraction
-rules, written as SPEF and read back, and the timing model is written from
-the extracted design.
+2.3 Read-back
+-------------
 
-The arcs are timed with the block's on-chip variation derates and carry no
-clock uncertainty, which the top adds for its own clocks. The abstract
-blocks every metal layer that the block uses (M1 to M9) and its threshold
-implant layers over the whole die, so the top routes around the block and
-reaches it only at its pins.
+``make views-check`` reads every view back as the top would. For each
+corner a top of its own places the block from its abstract as a fixed
+macro, links it to that corner's Liberty view, creates both clocks at the
+top ports and times every block pin. The netlist is read alone with each
+corner's SPEF, and every net with a driver and a load must be annotated.
+The GDS is compared with the abstract: outline, a shape and label for
+every signal pin on its layer, the supply pins on M9, and ten empty bank
+cells. The results are listed below.
 
-The views are rebuilt when the final database, the stage script, the flow
-settings or the functional constraints change. A database other than the
-final one can be given in ``VIEWS_DATABASE``.
+.. table::
+
+   ======  =============  ============  ============================================
+   Corner  Setup (ps)     Hold (ps)     Other results
+   ======  =============  ============  ============================================
+   SS      +57.5          +58.7         604 pins in LEF and Liberty, 0 unconstrained
+   TT      +86.2          +34.2         26,891 nets annotated in each SPEF
+   FF      +100.9         +23.0         GDS agrees with the abstract
+   ======  =============  ============  ============================================
+
+The slack is that of the block's ports against ideal top clocks with the
+port budgets of Section 5 spent outside. The read-back does not route the
+top to the block's pins, and it does not compare the Liberty supply pins
+with the abstract's. The clock pins are ``USE SIGNAL`` in the abstract.
 
 3 Pins
 ======
@@ -86,21 +111,30 @@ final one can be given in ``VIEWS_DATABASE``.
 3.1 Signal pins
 ---------------
 
-The 604 signal pins lie on the die edge in a fixed order given in YUV
-Sampler Floorplan, Section 4. They are summarized below by edge.
+The 604 signal pins lie on the die edge in a fixed order, by interface and
+then by bus bit, the lowest bit first, as given in YUV Sampler Floorplan,
+Section 5. West and east lists run from south to north, north and south
+lists from west to east. Every pin is 0.48 um long.
 
 .. table::
 
-   ======  =====  ====  ==========================================================
-   Edge    Layer  Pins  Ports
-   ======  =====  ====  ==========================================================
-   West    M4     151   ``probe_*``
-   North   M5     270   ``fill_*``
-   East    M4     48    ``sample_*``
-   South   M7     2     ``clk``, ``aclk``, at the west end
-   South   M5     133   ``rst_n``, ``aresetn``, ``axi_*``, ``scan_en``, ``scan_in``,
-                        ``scan_out``
-   ======  =====  ====  ==========================================================
+   ======  =====  ====  ==================  ========  ============================================
+   Edge    Layer  Pins  Span (um)           Pitch     Order
+   ======  =====  ====  ==================  ========  ============================================
+   West    M4     151   4.140 to 83.340     0.528 um  ``probe_valid``, ``probe_ready``,
+                                                      ``probe_tag``, then the luma and the chroma
+                                                      x, y, width, height, frac and recip
+   North   M5     270   39.468 to 104.028   0.240 um  ``fill_valid``, ``fill_ready``,
+                                                      ``fill_plane``, ``fill_row``,
+                                                      ``fill_word``, ``fill_data``
+   East    M4     48    62.028 to 84.588    0.480 um  ``sample_valid``, ``sample_ready``,
+                                                      ``sample_y``, ``sample_cb``,
+                                                      ``sample_cr``, ``sample_tag``
+   South   M7     2     3.216 to 5.200      1.984 um  ``clk``, ``aclk``
+   South   M5     133   11.436 to 30.444    0.144 um  ``rst_n``, ``aresetn``, the AXI4-Lite
+                                                      channels, ``scan_en``, ``scan_in``,
+                                                      ``scan_out``
+   ======  =====  ====  ==================  ========  ============================================
 
 No register field uses ``axi_wdata[7]``, ``axi_wdata[15:11]`` or
 ``axi_wdata[31:20]``, nor the strobe of the top byte (``axi_wstrb[3]``).
@@ -110,10 +144,11 @@ timing views.
 3.2 Supply pins
 ---------------
 
-VDD and VSS are pins on the block's M9 straps, which run north to south over
-the core as given in YUV Sampler Floorplan, Section 5. The top joins them
-from its own mesh or bumps. The block's M8 mesh lies under them and is
-covered by the obstructions.
+VDD and VSS are pins on the block's M9 straps (0.48 um wide, 1.12 um
+pitch), which run north to south over the whole die as given in YUV
+Sampler Floorplan, Section 6. The top joins them from its bumps or its own
+mesh. The block's M8 mesh lies under them and is covered by the
+obstructions.
 
 4 Clocks and resets
 ===================
@@ -140,39 +175,51 @@ scan shift mode both pins are driven in phase at 200 MHz.
 4.2 Insertion delay
 -------------------
 
-Both clocks are built inside the block to one insertion target, an
-insertion delay of 350 ps or less from the pin with a core skew of 80 ps or
-less. The top's clock spine must deliver ``clk`` and ``aclk`` to the
-block's pins earlier than to the top's own registers by the block's
-insertion delay, so that both are clocked together. The insertion delay is
-measured on the routed database at each corner. The timing views give it
-as their clock tree path arcs, and the session of each corner prints the
-mean, least and greatest arrival at the registers of each clock in its log.
-
-The figures of the hold-margin run (commit 827ff54), measured on the
-routed database with extracted parasitics, are listed below. The mean is
-the arrival that the port budgets count from.
+Both clocks are built inside the block to one insertion delay. The top's
+clock spine must deliver ``clk`` and ``aclk`` to the block's pins earlier
+than to the top's own registers by the block's mean insertion delay, so
+that both are clocked together. The port budgets of Section 5 assume that
+the top's registers are clocked at that mean. The figures below are those
+of the timing views, measured from the clock pin without a driver, on the
+routed database with extracted parasitics. The mean is the arrival that
+the port budgets count from.
 
 .. table::
 
-   =====  ======  ==============  =========  =========
-   Clock  Corner  Insertion (ps)  Mean (ps)  Skew (ps)
-   =====  ======  ==============  =========  =========
-   clk    SS      259.4           244.6      27.9
-   aclk   SS      245.4           242.8      4.3
-   clk    FF      180.6           167.6      23.3
-   aclk   FF      158.0           155.4      3.7
-   =====  ======  ==============  =========  =========
+   =====  ======  =========  ==============  ==============
+   Clock  Corner  Mean (ps)  Least (ps)      Greatest (ps)
+   =====  ======  =========  ==============  ==============
+   clk    SS      230.6      209.4           245.9
+   aclk   SS      215.5      207.7           219.6
+   clk    TT      182.9      164.9           196.3
+   aclk   TT      165.6      159.5           168.4
+   clk    FF      158.6      140.3           171.3
+   aclk   FF      138.9      133.6           141.4
+   =====  ======  =========  ==============  ==============
+
+The block's own clock report measures from the input of the driving cell
+of the sign-off constraints (``BUFx4_ASAP7_75t_L``), and reads about 7 ps
+later at SS: an insertion delay of 253.3 ps and a skew of 38.2 ps over
+both clocks, against the targets of 350 ps and 80 ps.
 
 4.3 Resets
 ----------
 
 Both resets are synchronous and active low. ``rst_n`` is sampled by
-``clk`` and ``aresetn`` by ``aclk``. Each also gates its domain's ready and
-valid outputs directly, so the timing views hold a combinational arc from
-``rst_n`` to ``probe_ready``, ``fill_ready`` and ``sample_valid``, and from
-``aresetn`` to ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
-``axi_arready`` and ``axi_rvalid``.
+``clk`` and ``aresetn`` by ``aclk``. The minimum length of ``rst_n`` is
+one ``clk`` cycle (low at one ``clk`` edge), and that of ``aresetn`` one
+``aclk`` cycle (low at one ``aclk`` edge). The two resets are independent,
+may overlap in any way and need no order. The core reset keeps the
+registers and the bank contents, and the register reset keeps the core's
+transfers in flight, as YUV Sampler Ports and Registers, Section 2, gives
+in full. After power-up both must be asserted at least once before the
+first transfer.
+
+Each reset also gates its domain's ready and valid outputs directly, so
+the timing views hold a combinational arc from ``rst_n`` to
+``probe_ready``, ``fill_ready`` and ``sample_valid``, and from ``aresetn``
+to ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+``axi_rvalid``.
 
 5 Port budgets
 ==============
@@ -181,48 +228,108 @@ The block meets its timing with the delays outside it listed below. They
 count from the mean clock arrival at the block's registers, with every
 input driven by a ``BUFx4_ASAP7_75t_L`` and every output driving 4 fF, and
 the minimum is 0 in every case. The top must keep each path outside the
-block within its budget.
+block within its budget. The slack is the block's own figure at its ports
+with these budgets, from the final database and the sign-off parasitics
+(``make port-report``), worst of setup at SS and of hold at FF.
 
 .. table::
 
-   ================================  =======  ==========  ===========
-   Ports                             Clock    func (ps)   shift (ps)
-   ================================  =======  ==========  ===========
-   ``probe_*``                       clk      360         2025
-   ``fill_*``                        clk      440         2475
-   ``sample_*``                      clk      400         2250
-   ``rst_n``                         clk      200         1125
-   ``scan_en``                       clk      200         1125
-   ``scan_in``, ``scan_out``         clk      400         2250
-   ``axi_*``                         aclk     800         2250
-   ``aresetn``                       aclk     800         2250
-   ================================  =======  ==========  ===========
+   ================================  =======  ==========  ===========  ==========  =========
+   Ports                             Clock    func (ps)   shift (ps)   Setup (ps)  Hold (ps)
+   ================================  =======  ==========  ===========  ==========  =========
+   ``probe_*`` inputs                clk      360         2025         +156.9      +17.5
+   ``probe_ready``                   clk      360         2025         +31.0       +34.4
+   ``fill_*`` inputs                 clk      440         2475         +69.7       +19.0
+   ``fill_ready``                    clk      440         2475         +11.0       +40.1
+   ``sample_ready``                  clk      400         2250         +116.6      +22.3
+   ``sample_*`` outputs              clk      400         2250         +69.0       +26.4
+   ``rst_n``                         clk      200         1125         +11.0       +25.6
+   ``scan_in``                       clk      400         2250         +304.5      +24.0
+   ``scan_out``                      clk      400         2250         +101.1      +35.3
+   ``axi_*`` inputs                  aclk     800         2250         +619.5      +14.4
+   ``axi_*`` outputs                 aclk     800         2250         +23.3       +12.8
+   ``aresetn``                       aclk     800         2250         +23.3       +12.8
+   ================================  =======  ==========  ===========  ==========  =========
 
-The path from ``aresetn`` to the AXI4-Lite ready and valid outputs has no
-register inside the block. It has 147.8 ps there when both of its budgets
-are spent outside.
+``scan_en`` is held low in the functional mode and has no functional path.
+The paths from ``rst_n`` and ``aresetn`` to the ready and valid outputs have
+no register inside the block, so both of their budgets are spent outside
+and the slack above is what is left of the period.
 
-6 Slice placement
+6 Hold margin for flat timing
+=============================
+
+Hold inside a block reads 4 to 6 ps worse when the chip is timed flat
+than when the block is timed alone. The block's worst hold slack at FF is
+10.8 ps in both modes (sign-off of the release run), so 4.8 ps or more
+remain when the chip is timed flat. The worst input port hold at FF is
+12.8 ps (``aresetn`` to the AXI4-Lite outputs).
+
+7 Power and static IR drop
+==========================
+
+The workload test of the testbench gives 69.4 mW at TT, of which 56.1 mW
+are the ten banks (estimate: the banks' own power is only what their view
+and the 2.0 mW each of the analysis state). The static drop from the bump
+feed points is 1.18 % on VDD (8.27 mV at bank 7) and 1.13 % on VSS, an
+estimate for the same reason. In a hierarchy the drops of the levels add,
+so of the 2 % that the chip allows on each rail the block takes 1.18 %,
+and 0.82 % (5.7 mV) is left for the package, the bumps and any chip grid
+above the block's M9.
+
+The analysis assumed 16 um bumps on a 40 um checkerboard, fed at each
+crossing of a rail's M8 and M9 straps that lies wholly under a bump. The
+bump centres, in um from the block's lower left corner, are listed below.
+
+.. table::
+
+   ====  =========================================================
+   Rail  Bump centres (um)
+   ====  =========================================================
+   VDD   (0, 0), (0, 80), (40, 40), (80, 0), (80, 80), (120, 40)
+   VSS   (0, 40), (40, 0), (40, 80), (80, 40), (120, 0), (120, 80)
+   ====  =========================================================
+
+A chip whose bumps fall elsewhere over the block must repeat the analysis
+with its own positions (``flow/bump_sources.py`` writes the feed points
+from a DEF for any pitch and origin).
+
+8 Scan
+======
+
+The block has 16 scan chains of 270 or 271 flops, from ``scan_in[i]`` to
+``scan_out[i]``, with ``scan_en`` as the shift enable and both clock pins
+driven in phase at 200 MHz while shifting. Every flop passes its inverted
+output to the next, so each stage inverts. One chain crosses from ``aclk``
+to ``clk`` through a lockup latch. The order of every chain is written to
+``scan_chains.txt`` in the flow's build folder, and the scan shift
+simulation shifts every chain of the final netlist without a mismatch.
+
+9 Slice placement
 =================
 
-The slice placement stage (``flow/slice_placement.tcl``) places the 380
-word rotation registers and the 320 lane registers of the lane rotator at
-computed slots in a bit-sliced array south of the bank row, before any
-other placement, and fixes them there. The slots are given in YUV Sampler
-Floorplan, Section 6. Later placement may move the registers slightly, and
-at least 95 % of the lane registers must lie within 2 um of their slots in
-the final database. In the hold-margin run all 320 lie in their slots.
-``make views`` hands the script on with the slot table that it wrote
-(``slice_placement.tcl`` and ``slice_slots.txt``).
+The slice placement script (``slice_placement.tcl``) places the 380 word
+rotation registers and the 320 lane registers of the lane rotator at
+computed slots in a bit-sliced array south of the bank block, and fixes
+them there, before any other placement. It is run in the block's flow
+after the power grid and before the scan swap, on the database of the
+power grid stage, and writes ``slice_slots.txt``, one line per register
+with its slot in um. The slots are given in YUV Sampler Floorplan,
+Section 7. The figure it must give is at least 95 % of the 320 lane
+registers within 2 um of their slots in the final database, which
+``checks/slice_placement.py`` measures on the final DEF. In the release
+run all 320 lie in their slots (100 %).
 
-7 Estimates
-===========
+10 Estimates
+============
 
 The following parts of the views are estimates or carry a known error.
 
 * The bank has a typical view only, which stands for the bank at all three
   corners, with its delays derated by 10 % on both sides in the block's
   constraints. Every path through a bank begins and ends inside the block.
+* The power and the static drop rest on that view and on 2.0 mW for each
+  bank.
 * The extraction rules hold one process corner, so the three SPEF files
   carry the same parasitics, and only the cells differ by corner.
 * The area in the Liberty views is that of the cells and banks. The

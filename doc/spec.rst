@@ -233,29 +233,34 @@ an enable is clock gated through ``clock_gate``.
 7.1 Outline
 -----------
 
-The ten banks stand upright in one row along the north edge. Each pair of
-neighbouring banks faces its pins (M4, on the macro's west edge, so one bank
-of the pair is mirrored) into a shared channel of 12 to 14 um that holds the
-bank address and write registers and their hold buffers, with taps placed
-by the floorplan script. The word rotation and lane registers form a
-bit-sliced array south of the banks, rows by bit and columns by lane. The
-row filters and accumulators lie south of that, the normalizer and output
-queue against the east edge, the probe queue and sequencer against the west
-edge, and the register block, clock, reset and scan pins in the southwest
-corner.
+The ten banks stand upright in two tiers of five against the north edge,
+with the lower tier mirrored about the horizontal axis, so every bank of
+the lower tier stands under a bank of the upper one and the pin channels
+run through both tiers. The bank pins are on M4 on the macro's west edge.
+In each tier two pairs of banks face their pins into a shared channel of
+13 um that holds the bank address and write registers and their hold
+cells, and the fifth bank faces its pins east into the rows beside the
+block. The word rotation and lane registers form a bit-sliced array south
+of the bank block, rows by bit and columns by lane, so a rotation spans
+the 68 um of the block rather than the full core width. The row filter,
+plane accumulator, normalizer and output queue follow the data from the
+east end of the array to the sample pins, in that order, in the strip east
+of the banks. The probe queue and sequencer lie west of the banks, and the
+register block, clock, reset and scan pins in the southwest corner.
 
-A bank is 8.36 x 33.6 um. Ten banks take 83.6 um of width and five channels
-of 13 um another 65 um, so the bank row needs about 149 um. The outline is set
-at 52 % starting utilization and an aspect of 1.6:1 where the bank row
-allows, and by the bank row otherwise. With the synthesized cells of
-Section 8 (about 3,000 um2) and the banks (2,809 um2), 52 % would give a
-core 137 um wide, which is narrower than the bank row. The core is
-therefore 158.976 x 99.36 um (1.6:1) inside a die of 163.296 x 103.68 um,
-and the starting utilization is 36.9 %. This misses the 52 % target and is
-listed as an open item.
+A bank is 8.36 x 33.6 um. A tier takes five banks and two channels, 68 um
+wide, and the two tiers 67.2 um of height. The outline is set at 52 %
+starting utilization, counted as the synthesized cells of Section 8 and
+the banks over the core, and an aspect of 1.6:1. With 3,000 um2 of cells
+and 2,809 um2 of banks this gives a core of 133.056 x 83.16 um inside a
+die of 137.376 x 87.48 um (12,018 um2), at 52.5 %. The core sides are kept
+on steps of 0.432 um across and 1.08 um up, so sites, rows and tracks
+stay on their grids.
 
-The RTL was frozen with the RTL of commit 8154577, and the outline above
-was recorded with it. A later change of the RTL needs a reason from a
+The RTL was frozen with the RTL of commit 8154577. The first outline of
+that freeze, 158.976 x 99.36 um, was set by a single row of banks and
+missed the starting utilization. It was replaced by the outline above
+without an RTL change. A later change of the RTL needs a reason from a
 report, a review or a failing test.
 
 7.2 Power grid

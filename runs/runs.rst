@@ -24,6 +24,11 @@ folder.
    first-signoff        700de7b   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
    whole-signoff        885ce08   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
    hold-margin          827ff54   sign-off    +50.3   0          +6.3      0         0      6,748       ``hold_margin.rst``
+   arrangement-tiers    (none)    route       +9.8    0          +5.5      0         0      6,772       ``bank_arrangements.rst``
+   arrangement-split    (none)    route       +12.3   0          +4.8      0         0      6,782       ``bank_arrangements.rst``
+   arrangement-row      (none)    route       +7.3    0          +1.8      0         0      6,756       ``bank_arrangements.rst``
+   regions-registers    (none)    route       -10.7   n/a        +6.3      0         n/a    6,445       ``outline_52.rst``
+   outline-52           e4aa164   sign-off    +41.0   0          +10.8     0         0      6,493       ``outline_52.rst``
    ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -41,3 +46,11 @@ clean checkout of commit e311975 rebuilt the block from the committed
 files and gave SIGNOFF PASS again, with all 16 recorded figures within 2 %
 of ``signoff.csv`` and every own check passing but the listed starting
 utilization.
+
+The arrangement trials and the run with regions that held only the
+registers used forms of the floorplan script that were not committed, and
+stopped at routing. The regions-registers run stopped in the route stage
+on its global-route limit, and its figures are those of the global-route
+repair, with the area of its clock tree stage. The outline-52 run's area is the cell area and the bank area of
+the sign-off report. Its sign-off failed only on the record of the first
+outline's figures, as its record explains.
