@@ -51,7 +51,8 @@ perimeters of the 640 nets driven by the banks' read data pins.
    ========================================  =========  =========  =========
    Figure                                    tiers      split      row
    ========================================  =========  =========  =========
-   Core (um), aspect                         133.056 x 83.16, 1.60, all three
+   Core (um)                                 133 x 83   133 x 83   133 x 83
+   Aspect                                    1.60       1.60       1.60
    Starting utilization                      52.3 %     52.3 %     52.3 %
    Channel width (um)                        13.024     13.024     9.838
    Setup at placement (ps)                   +54.6      -30.9      +34.9

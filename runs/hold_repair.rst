@@ -20,22 +20,21 @@ outline-52 run (commit e4aa164) gives the second table.
 
 .. table::
 
-   ======================  =======  =========  ===========  =======  =========  ===========
-   Class                   Before                           After
-   ----------------------  -------------------------------  ---------------------------------
-   \                       Cells    Endpoints  Median need  Cells    Endpoints  Median need
-   ======================  =======  =========  ===========  =======  =========  ===========
-   Scan connections        2,006    1,637      -5.8 ps      80       71         -9.1 ps
-   Inputs, fill            1,542    269        52.1 ps      891      268        48.2 ps
-   Internal paths          799      725        -10.5 ps     508      447        -10.8 ps
-   Inputs, probe           586      179        30.9 ps      364      266        38.6 ps
-   Inputs, AXI             75       25         33.8 ps      49       25         31.8 ps
-   Inputs, scan            39       16         38.5 ps      39       16         38.8 ps
-   Bank inputs             9        9          1.0 ps       668      497        1.2 ps
-   Other                   2        2                       0        0
-   Total                   5,058                            2,599
-   ======================  =======  =========  ===========  =======  =========  ===========
+   ======================  ============  =============  =============  ===========  ============  ============
+   Class                   Cells before  Ends before    Need before    Cells after  Ends after    Need after
+   ======================  ============  =============  =============  ===========  ============  ============
+   Scan connections        2,006         1,637          -5.8 ps        80           71            -9.1 ps
+   Inputs, fill            1,542         269            52.1 ps        891          268           48.2 ps
+   Internal paths          799           725            -10.5 ps       508          447           -10.8 ps
+   Inputs, probe           586           179            30.9 ps        364          266           38.6 ps
+   Inputs, AXI             75            25             33.8 ps        49           25            31.8 ps
+   Inputs, scan            39            16             38.5 ps        39           16            38.8 ps
+   Bank inputs             9             9              1.0 ps         668          497           1.2 ps
+   Other                   2             2                             0            0
+   Total                   5,058                                       2,599
+   ======================  ============  =============  =============  ===========  ============  ============
 
+Need is the median over the class's endpoints.
 A negative median need means that most endpoints of the class met hold
 without their cells and were padded only to reach the repair margin.
 

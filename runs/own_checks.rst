@@ -32,6 +32,14 @@ The damage and what each check printed are listed below.
    floorplan check              bank 1 flipped to FN, ``probe_valid`` moved to   ``floorplan_macros`` (two banks face one way, 4
                                 the east edge, one flop taken out of chain 3     channels), ``floorplan_pins`` and ``scan_chains``
                                                                                  fail, exit 1
+   floorplan check, two tiers   bank 7 of the lower tier turned to N in a copy   ``floorplan_macros`` (bank 7 is not bank 2
+   (outline-52 run)             of the final DEF, so it is not the mirror of     mirrored, two pairs face one way, 3 pin
+                                the bank above it                                channels, not 4), ``FLOORPLAN CHECK FAIL``, exit 1
+   views read-back              a Liberty view without ``sample_valid``, an      each fails with the missing or extra pin, the
+   (outline-52 run)             abstract with it renamed, a SPEF without one     unannotated net ``_00100_``, 47 unconstrained
+                                net, the sample output delays taken out of the   ports, or ``bank cell contents MISMATCH``,
+                                constraints, a shape added to the bank cell      exit 1 each
+                                of the GDS
    slice placement check        every third lane register moved 5 um east        214 of 320 within 2 um (66.9 %), exit 1
    SLVT share check             8,000 LVT cells renamed to SLVT                  SLVT 38.8 % of 20,905 cells, exit 1
    clock report                 the skew limit set to 10 ps on the command line  ``FAIL clk skew 25.7 ps at slow over 10.0 ps``,
@@ -43,8 +51,8 @@ The damage and what each check printed are listed below.
                                                                                  7 gave 405 mismatches
    ===========================  ===============================================  ====================================================
 
-The same checks pass on the undamaged inputs, except the starting
-utilization, which is a listed miss. A first attempt at damaging the
+The same checks pass on the undamaged inputs. In the first outline the
+starting utilization was a listed miss; at the 52 % outline it passes. A first attempt at damaging the
 four-state run, by leaving ``probe_ready_q`` out of the reset, did not
 fail it: ``probe_ready`` is also gated by the sampler enable, whose reset
 value is 0, and the register is rewritten with a known value in the first
