@@ -79,6 +79,25 @@ foreach corner {slow fast} {
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
+# The banks are clocked ahead of their input registers on purpose. The
+# spread over the register and bank clock pins together is held to the skew
+# limit as well.
+set bank_pins {}
+foreach bank $banks {
+    lappend bank_pins [get_pins $bank/rclk] [get_pins $bank/wclk]
+}
+foreach corner {slow fast} {
+    lassign [arrival_spread [concat [register_clock_pins clk] [register_clock_pins aclk] $bank_pins] $corner] \
+        first last mean
+    lassign [arrival_spread $bank_pins $corner] bank_first bank_last bank_mean
+    puts [format "Bank pins %-5s  %.1f to %.1f ps; with the registers %.1f to %.1f ps, spread %.1f ps" \
+        $corner $bank_first $bank_last $first $last [expr {$last - $first}]]
+    if {$last - $first > $skew_limit} {
+        lappend failures [format "spread with the bank pins %.1f ps at %s over %.1f ps" \
+            [expr {$last - $first}] $corner $skew_limit]
+    }
+}
+
 puts ""
 if {$failures ne {}} {
     foreach failure $failures {

@@ -87,7 +87,9 @@ proc sink_centre {port} {
 
 # Each clock runs from its pin through a root buffer beside the pin and a
 # trunk on M6 and M7 to a tap buffer at the centre of its sinks.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Twice the spacing only: twice the least width of M6 and M7 (0.064 um) is
+# not in their width table, and the layout deck flags short pieces of it.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 
 set step [clock milliseconds]
 set trunk_cell BUFx24_ASAP7_75t_SL
@@ -249,7 +251,7 @@ proc bank_lead {entry {corner fast}} {
 
 # Delay buffers first at the root of the bank tree for the lead that every
 # bank has, then ahead of single gates for the rest
-set bank_offset    40.0
+set bank_offset    30.0
 set bank_tolerance 5.0
 set root_delays    0
 while 1 {

@@ -210,9 +210,9 @@ foreach bank $banks {
 # the east end of the lane array to the sample pins, as regions stacked
 # from the south in the strip east of the bank block. The placer keeps
 # other cells out of a region, so each unit's region holds its registers
-# and the logic that feeds only them, at 55 % of the region's area.
+# and the logic that feeds only them, at 60 % of the region's area.
 set units   {u_row_filter u_plane_accumulator u_normalizer u_output_queue}
-set density 0.55
+set density 0.60
 
 proc is_register {inst} {
     set master [$inst getMaster]
@@ -273,7 +273,10 @@ if {$arrangement ne "row"} {
         }
     }
 
-    set strip_lx [expr {$block_lx + $block_width + $macro_halo}]
+    # A column of free rows stays beside the banks that face east, for
+    # their address and write registers, hold cells and clock gates.
+    set bank_column 3.24
+    set strip_lx [expr {$block_lx + $block_width + $macro_halo + $bank_column}]
     set strip_width [expr {$core_ux - $strip_lx}]
     set y $core_ly
     foreach unit $units {

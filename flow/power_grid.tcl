@@ -31,10 +31,11 @@ add_pdn_stripe -layer M5 -width 0.120 -spacing 0.960 -pitch  2.160 -offset 0.300
 add_pdn_stripe -layer M6 -width 0.288 -spacing 1.872 -pitch  4.320 -offset 0.513 -grid core
 add_pdn_stripe -layer M7 -width 0.544 -spacing 3.776 -pitch  8.640 -offset 1.000 -grid core
 
-# The mesh covers about 40 % of M8 and M9 with each rail. Straps under
-# 0.5 um keep the 0.04 um spacing; wider ones would need 0.5 to 1.0 um.
-add_pdn_stripe -layer M8 -width 0.480 -spacing 0.080 -pitch  1.120 -offset 0.560 -grid core
-add_pdn_stripe -layer M9 -width 0.480 -spacing 0.080 -pitch  1.120 -offset 0.560 -grid core
+# The mesh covers a third of M8 and M9 with each rail. The layout deck
+# wants 1 um between edges of 1 um or longer on these layers, whatever the
+# LEF's spacing table allows, so the straps are 2 um wide and 1 um apart.
+add_pdn_stripe -layer M8 -width 2.000 -spacing 1.000 -pitch  6.000 -offset 1.000 -grid core
+add_pdn_stripe -layer M9 -width 2.000 -spacing 1.000 -pitch  6.000 -offset 1.000 -grid core
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
