@@ -5,6 +5,9 @@ YUV Sampler Design Review Findings
 1 Findings
 ==========
 
+1.1 Plan
+--------
+
 The plan of the sampler was reviewed against the requirements by working
 concrete cases through it. Each row below gives a case that failed on the
 plan, its severity, the fix now in the design or the reason for none, and
@@ -40,6 +43,51 @@ and the others are layout or sign-off runs recorded in ``runs/``.
          reset is steered with the reset layout and overwrites                skew at acceptance, and a transfer at the edge that
          the rows of a waiting probe                                          clears an enable completes under the old layout
    ====  =========================================================  ========  ====================================================  =================================================
+
+1.2 Floorplan at the 52 % outline
+---------------------------------
+
+The floorplan of two tiers of banks, with its datapath regions, power grid
+and clock tree, changed the plan and was reviewed the same way, from the
+requirements and the specification with its floorplan alone. The findings
+are listed below. The outline-52 run is the first layout of this
+floorplan; the release run is the layout with the fixes.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R9    M8 and M9 straps of 0.48 um, 0.08 um apart, break the      high      Straps of 2 um, 1 um apart, with the bump feed        Sign-off ``drc`` markers of these rules and
+         layout deck's M8.S.6, M8.S.8, M9.S.6 and M9.S.8 at every             points generated again; the sign-off deck counts      sign-off ``ir`` in the release run
+         gap (623 markers in the outline-52 run), although the LEF            these rules among those that stock blocks break,
+         spacing table allows 0.04 um                                         so its verdict had passed them
+   R10   The clock trunk rule of twice the width gives 0.064 um on  medium    The rule doubles the spacing only                     Sign-off ``drc`` and ``routing`` in the release run
+         M6 and M7, which is not in their width table, and short
+         pieces of it break M6.W.3 and M7.W.3
+   R11   Counting the bank clock pins, which lead their input       medium    Bank lead cut from 40 to 30 ps at FF; the clock       ``make clock-report`` in the release run, which
+         registers on purpose, the skew was 87.9 ps at SS in the              report also holds the spread over the register and    fails over 80 ps on either spread
+         outline-52 run, over the 80 ps target                                bank clock pins together to 80 ps
+   R12   The datapath regions take every row beside the two banks   medium    A column of 3.24 um of free rows is kept between the  Placement of the release run, sign-off ``slack``
+         that face east, so their address and write registers,                bank block and the regions, which now fill 60 % of
+         hold cells and clock gates stand 7 to 25 um from their               their area
+         pins
+   R13   The bank's hold of 50 ps, its setup and its clock to       low       Every figure that rests on the bank's view is marked  ``doc/integration.rst``, Section 10; YUV Sampler
+         output come from a typical-only view used at SS and FF,              as an estimate, and the lead that the tree reaches    Floorplan, Section 10
+         and the leads reached (36.0 to 47.4 ps at FF) lay outside            is stated as measured
+         the stated 40 +- 5 ps
+   R14   The channel track count subtracts one track for each       low       Count corrected: each M5 strap blocks 5 tracks and    YUV Sampler Floorplan, Section 3.4
+         strap, where the spacing rules block 5 on M5 and 11 on M7            each M7 strap 11, about 742 tracks a channel
+   R15   The widths across the core add up to 131.986 um, not       low       The strip east of the block is 29.494 um, of which    YUV Sampler Floorplan, Section 3.3
+         133.056 um                                                           1.08 um is halo
+   ====  =========================================================  ========  ====================================================  =================================================
+
+The review also worked through, without a fault, the tracks at the foot
+and at the tier line of each channel, the M4 escape of the bank pins, the
+hold and setup at the bank inputs, the rotator's longest wire at SS (about
+119 um and 34 ps of wire), the clock insertion to the farthest register,
+the static drop at the planned grid, the tap reach in and beside the
+channels, the outline, the pins of each edge and the fit of the regions.
 
 2 Notes
 =======

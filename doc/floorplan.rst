@@ -138,7 +138,9 @@ The widths across the bank block are listed below.
    Pair pitch                    29.808 um  396 + 156 sites
    Tier                          67.976 um  2 pair pitches and a bank
    West of the block             35.586 um  south pins and clock pins, Section 5
-   East of the block (strip)     28.424 um  datapath regions, Section 4
+   East of the block (strip)     29.494 um  1.08 um of halo, a column of 3.24 um
+                                            of free rows, and the datapath
+                                            regions of Section 4 (25.174 um)
    Row halo around banks          1.080 um  20 sites
    Rows in a channel             10.854 um  channel less the halos, on sites
    ===========================  ==========  =====================================
@@ -152,8 +154,10 @@ apart, so no row runs between them.
 ------------------
 
 A channel is 13.024 um wide. Its vertical tracks are 361 on M3
-(0.036 um), 271 on M5 (0.048 um) and 203 on M7 (0.064 um), 835 in all,
-less about 12 M5 and 3 M7 tracks under the supply straps. The nets that
+(0.036 um), 271 on M5 (0.048 um) and 203 on M7 (0.064 um), 835 in all.
+The supply straps take 60 of them on M5 (12 straps that block 5 tracks
+each under the spacing rules) and 33 on M7 (3 straps that block 11), which
+leaves 742. The nets that
 cross the foot of each channel, with a pin in the channel or on a bank
 facing it above the foot and another pin below it, were counted on the
 placement of the bank arrangement trials.
@@ -163,12 +167,12 @@ placement of the bank arrangement trials.
    ===================================  ====  ==================  =======
    Channel                              Tier  Nets at the foot    Tracks
    ===================================  ====  ==================  =======
-   banks 0 and 1, 5 and 6 (x = 46.1)    both  175                 835
-   banks 2 and 3, 7 and 8 (x = 75.9)    both  321                 835
-   east of banks 4 and 9 (x = 105.7)    both  337                 834
+   banks 0 and 1, 5 and 6 (x = 46.1)    both  175                 742
+   banks 2 and 3, 7 and 8 (x = 75.9)    both  321                 742
+   east of banks 4 and 9 (x = 105.7)    both  337                 742
    ===================================  ====  ==================  =======
 
-No channel uses more than 40 % of its vertical tracks at its foot. M5 and
+No channel uses more than 46 % of its free vertical tracks at its foot. M5 and
 above also run over the banks, whose obstructions end at M4. The global
 route of the placement found no crowded place in the channels or at their
 mouths.
@@ -191,11 +195,13 @@ placed none. The worst distance is 25.0 um, against the sign-off rule of
 
 The four units after the lane array get one region each, written by the
 floorplan script, stacked from the south in the strip east of the bank
-block (x = 106.8 to 135.2 um). The placer keeps other cells out of a
+block (x = 110.0 to 135.2 um), with a column of 3.24 um of free rows
+between them and the banks that face east, for those banks' registers,
+hold cells and clock gates. The placer keeps other cells out of a
 region. A unit's region therefore holds its registers, found by name, and
 every logic cell whose loads are all that unit's registers or its own
 logic, found by tracing the netlist. Each region is as tall as its cells'
-area needs at 55 % density. Logic shared between units, and the clock and
+area needs at 60 % density. Logic shared between units, and the clock and
 repair cells that later stages add, stay free.
 
 .. table::
@@ -203,13 +209,13 @@ repair cells that later stages add, stay free.
    ========================  ======  ==========  ==============  =====================================
    Unit                      Cells   Area (um2)  y (um)          Reason for its place
    ========================  ======  ==========  ==============  =====================================
-   ``u_row_filter``          3,547   480.6       2.2 to 32.9     beside the east end of the lane
+   ``u_row_filter``          3,547   480.6       2.2 to 34.0     beside the east end of the lane
                                                                  array, whose 320 lane bits it reads
-   ``u_plane_accumulator``   2,926   381.2       32.9 to 57.5    next to the filter, whose row sums it
+   ``u_plane_accumulator``   2,926   381.2       34.0 to 59.4    next to the filter, whose row sums it
                                                                  takes each cycle
-   ``u_normalizer``          1,904   270.9       57.5 to 75.1    after the accumulator, before the
+   ``u_normalizer``          1,904   270.9       59.4 to 77.5    after the accumulator, before the
                                                                  queue
-   ``u_output_queue``          411    77.3       75.1 to 80.2    last, beside the sample pins
+   ``u_output_queue``          411    77.3       77.5 to 82.6    last, beside the sample pins
    ========================  ======  ==========  ==============  =====================================
 
 Without the regions the placer put the filter and accumulator west of the
@@ -276,8 +282,8 @@ straps of a layer are half a pitch apart.
    M5     vertical    0.120 um  2.16 um  5.6 %     M6
    M6     horizontal  0.288 um  4.32 um  6.7 %     M7, cut pitch 0.078 um
    M7     vertical    0.544 um  8.64 um  6.3 %     M8
-   M8     horizontal  0.480 um  1.12 um  42.9 %    M9, cut pitch 0.114 um
-   M9     vertical    0.480 um  1.12 um  42.9 %    block pins
+   M8     horizontal  2.000 um  6.00 um  33.3 %    M9, cut pitch 0.114 um
+   M9     vertical    2.000 um  6.00 um  33.3 %    block pins
    =====  ==========  ========  =======  ========  ======================
 
 Over each bank a grid of its own adds M5 straps of 0.120 um at a pitch of
@@ -285,9 +291,9 @@ Over each bank a grid of its own adds M5 straps of 0.120 um at a pitch of
 by V5 to the core grid's M6 straps. The core M5 straps stop at the bank
 edges.
 
-The mesh straps on M8 and M9 are kept under 0.5 um wide, because wider
-ones need 0.5 to 1.0 um of spacing on those layers and could then cover no
-more than a third of the layer with each rail. The cut pitches keep the
+The mesh straps on M8 and M9 are 2 um wide and 1 um apart, because the
+layout deck wants 1 um of space beside any edge of 1 um or longer on these
+layers, whatever the LEF's spacing table allows. The cut pitches keep the
 via arrays of V6 and V8 at the spacing that the layout checks need. Both
 supply nets pass the grid's connectivity check after the power grid stage.
 
@@ -386,7 +392,8 @@ insertion delay, because every transfer between them is timed as a
 synchronous path. Each clock pin feeds a root buffer (BUFx24) beside the
 pin, and a trunk on M6 and M7 runs from it to a tap buffer at the centre of
 the registers and banks of that clock. The trunks carry a non-default rule
-of twice the width and twice the spacing on both layers. Below each tap a
+of twice the spacing on both layers, at the least width, because twice
+the least width is not in the width table of M6 and M7. Below each tap a
 balanced tree of BUFx12f buffers is built, with clock wires estimated on M5
 and a skew bound of 30 ps. The trees behind the clock gates are built
 first, so that the trees from the taps balance gated and free branches
@@ -407,8 +414,11 @@ pair, two for the east bank of a tier, six buffers in all. The gates are sized t
 since each drives a bank clock pin of 25 fF alone. Delay buffers ahead of
 the spine and ahead of single gates set the lead of each bank clock pin
 over the mean arrival of the registers that drive the bank's inputs to
-40 ps, within 5 ps, at the fast corner, where the bank's input hold of
-50 ps binds. The same tree leads by about 55 ps at the slow corner.
+30 ps, within 5 ps, at the fast corner, where the bank's input hold of
+50 ps binds. The lead is kept that small so that the bank clock pins and
+the registers together stay within the skew target at SS, where the same
+tree leads by about 12 ps more. The bank's hold time comes from its
+typical-only view, so the lead and the bank's hold are estimates.
 
 10.2 Figures
 ------------
