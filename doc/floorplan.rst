@@ -26,7 +26,7 @@ the west end of the south edge.
 The layout flow runs in ten stages, each reading the database of the
 stage before it: floorplan, pins, power grid, slice placement, scan,
 placement, clock tree, route, ECO and finish. Figures in this document
-are those of the outline-52 run (commit e4aa164) unless another run is
+are those of the release run (commit ef225e4) unless another run is
 named.
 
 2 Outline
@@ -423,40 +423,43 @@ typical-only view, so the lead and the bank's hold are estimates.
 10.2 Figures
 ------------
 
-The figures of the clock tree stage of the outline-52 run (commit e4aa164)
-are listed below, on estimated wires. Arrivals are taken at the rising
-edge from the clock pin, midway between the early and the late arrival,
-and skew counts register clock pins only. The insertion delay is the
-latest arrival.
+The figures of the clock tree stage of the release run are listed below,
+on estimated wires. Arrivals are taken at the rising edge from the clock
+pin, midway between the early and the late arrival, and skew counts
+register clock pins only. The insertion delay is the latest arrival.
 
 .. table::
 
    =====  ======  ==========  ==============  =========
    Clock  Corner  First (ps)  Insertion (ps)  Skew (ps)
    =====  ======  ==========  ==============  =========
-   clk    SS           214.3           243.7       29.4
-   clk    FF           141.0           164.4       23.4
-   aclk   SS           216.1           228.4       12.4
-   aclk   FF           137.8           145.7        7.9
+   clk    SS           213.0           239.6       26.6
+   clk    FF           143.5           161.8       18.3
+   aclk   SS           218.4           225.5        7.1
+   aclk   FF           139.9           145.0        5.1
    =====  ======  ==========  ==============  =========
 
 The clock report of the routed database measures the same figures on
 extracted wires, and fails where they pass the skew and insertion limits
-of the specification. On the outline-52 run it gave the figures below.
+of the specification, for the registers alone and for the registers and
+bank clock pins together. On the release run it gave the figures below.
 
 .. table::
 
    =====  ======  ==========  ==============  =========
    Clock  Corner  First (ps)  Insertion (ps)  Skew (ps)
    =====  ======  ==========  ==============  =========
-   clk    SS           216.8           253.3       36.5
-   clk    FF           143.9           174.9       31.0
-   aclk   SS           215.1           227.0       11.9
-   aclk   FF           137.3           145.0        7.7
+   clk    SS           208.0           238.3       30.3
+   clk    FF           140.8           160.2       19.4
+   aclk   SS           217.5           225.0        7.5
+   aclk   FF           138.9           144.1        5.2
    =====  ======  ==========  ==============  =========
 
-The bank clock pins lead their input registers by 49.3 to 73.9 ps at SS
-and by 35.6 to 52.7 ps at FF.
+The bank clock pins lead their input registers by 37.7 to 49.9 ps at SS
+and by 26.7 to 34.8 ps at FF, and arrive at 183.0 to 188.2 ps at SS, so
+the spread over the register and bank clock pins together is 55.3 ps at
+SS and 38.6 ps at FF. In the outline-52 run, with a lead of 40 ps, that
+spread was 87.9 ps at SS.
 
 11 Hold repair and ECO
 ======================
@@ -469,5 +472,5 @@ routed wires once, annotates both corners from that extraction, repairs
 setup to 0 and hold to 8 ps at FF with the cells already placed held in
 place, and routes the changed nets again. The 8 ps leave the 4 to 6 ps
 that flat timing at the top can take from the block's hold. In the
-outline-52 run the ECO added 681 cells, and the final database holds
-2,599 hold cells, all of them delay cells.
+release run the ECO added 423 cells, and the final database holds 2,691
+hold cells, all of them delay cells.

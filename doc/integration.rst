@@ -16,7 +16,7 @@ inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
 
-Every figure in this document is from the release run (commit c0d1f1e,
+Every figure in this document is from the release run (commit ef225e4,
 ``runs/release_1_0.rst``) unless another run is named. Figures that rest
 on the banks' typical-only timing view or on the 2.0 mW assumed for each
 bank are marked as estimates.
@@ -95,9 +95,9 @@ cells. The results are listed below.
    ======  =============  ============  ============================================
    Corner  Setup (ps)     Hold (ps)     Other results
    ======  =============  ============  ============================================
-   SS      +57.5          +58.7         604 pins in LEF and Liberty, 0 unconstrained
-   TT      +86.2          +34.2         26,891 nets annotated in each SPEF
-   FF      +100.9         +23.0         GDS agrees with the abstract
+   SS      +58.2          +62.1         604 pins in LEF and Liberty, 0 unconstrained
+   TT      +85.3          +40.4         26,975 nets annotated in each SPEF
+   FF      +100.0         +24.7         GDS agrees with the abstract
    ======  =============  ============  ============================================
 
 The slack is that of the block's ports against ideal top clocks with the
@@ -144,8 +144,8 @@ timing views.
 3.2 Supply pins
 ---------------
 
-VDD and VSS are pins on the block's M9 straps (0.48 um wide, 1.12 um
-pitch), which run north to south over the whole die as given in YUV
+VDD and VSS are pins on the block's M9 straps (2 um wide, 6 um pitch for
+each rail), which run north to south over the whole die as given in YUV
 Sampler Floorplan, Section 6. The top joins them from its bumps or its own
 mesh. The block's M8 mesh lies under them and is covered by the
 obstructions.
@@ -189,18 +189,20 @@ the port budgets count from.
    =====  ======  =========  ==============  ==============
    Clock  Corner  Mean (ps)  Least (ps)      Greatest (ps)
    =====  ======  =========  ==============  ==============
-   clk    SS      230.6      209.4           245.9
-   aclk   SS      215.5      207.7           219.6
-   clk    TT      182.9      164.9           196.3
-   aclk   TT      165.6      159.5           168.4
-   clk    FF      158.6      140.3           171.3
-   aclk   FF      138.9      133.6           141.4
+   clk    SS      216.8      200.6           230.9
+   aclk   SS      212.9      210.0           217.5
+   clk    TT      171.1      158.7           181.7
+   aclk   TT      163.6      161.3           167.2
+   clk    FF      147.3      137.1           156.5
+   aclk   FF      137.2      135.2           140.4
    =====  ======  =========  ==============  ==============
 
 The block's own clock report measures from the input of the driving cell
 of the sign-off constraints (``BUFx4_ASAP7_75t_L``), and reads about 7 ps
-later at SS: an insertion delay of 253.3 ps and a skew of 38.2 ps over
-both clocks, against the targets of 350 ps and 80 ps.
+later at SS: an insertion delay of 238.3 ps and a skew of 30.3 ps over
+both clocks, 55.3 ps with the bank clock pins, against the targets of
+350 ps and 80 ps. The banks are clocked 183.0 to 188.2 ps after the pin
+at SS, ahead of their input registers on purpose.
 
 4.3 Resets
 ----------
@@ -237,18 +239,18 @@ with these budgets, from the final database and the sign-off parasitics
    ================================  =======  ==========  ===========  ==========  =========
    Ports                             Clock    func (ps)   shift (ps)   Setup (ps)  Hold (ps)
    ================================  =======  ==========  ===========  ==========  =========
-   ``probe_*`` inputs                clk      360         2025         +156.9      +17.5
-   ``probe_ready``                   clk      360         2025         +31.0       +34.4
-   ``fill_*`` inputs                 clk      440         2475         +69.7       +19.0
-   ``fill_ready``                    clk      440         2475         +11.0       +40.1
-   ``sample_ready``                  clk      400         2250         +116.6      +22.3
-   ``sample_*`` outputs              clk      400         2250         +69.0       +26.4
-   ``rst_n``                         clk      200         1125         +11.0       +25.6
-   ``scan_in``                       clk      400         2250         +304.5      +24.0
-   ``scan_out``                      clk      400         2250         +101.1      +35.3
-   ``axi_*`` inputs                  aclk     800         2250         +619.5      +14.4
-   ``axi_*`` outputs                 aclk     800         2250         +23.3       +12.8
-   ``aresetn``                       aclk     800         2250         +23.3       +12.8
+   ``probe_*`` inputs                clk      360         2025         +148.4      +14.8
+   ``probe_ready``                   clk      360         2025         +99.4       +40.8
+   ``fill_*`` inputs                 clk      440         2475         +39.8       +19.6
+   ``fill_ready``                    clk      440         2475         +81.7       +22.0
+   ``sample_ready``                  clk      400         2250         +158.0      +20.5
+   ``sample_*`` outputs              clk      400         2250         +84.9       +38.7
+   ``rst_n``                         clk      200         1125         +81.7       +22.0
+   ``scan_in``                       clk      400         2250         +295.3      +20.2
+   ``scan_out``                      clk      400         2250         +99.9       +46.3
+   ``axi_*`` inputs                  aclk     800         2250         +617.0      +16.1
+   ``axi_*`` outputs                 aclk     800         2250         +24.2       +12.6
+   ``aresetn``                       aclk     800         2250         +24.2       +12.6
    ================================  =======  ==========  ===========  ==========  =========
 
 ``scan_en`` is held low in the functional mode and has no functional path.
@@ -261,24 +263,26 @@ and the slack above is what is left of the period.
 
 Hold inside a block reads 4 to 6 ps worse when the chip is timed flat
 than when the block is timed alone. The block's worst hold slack at FF is
-10.8 ps in both modes (sign-off of the release run), so 4.8 ps or more
-remain when the chip is timed flat. The worst input port hold at FF is
-12.8 ps (``aresetn`` to the AXI4-Lite outputs).
+7.9 ps in both modes (sign-off of the release run), on a scan connection
+of the output queue, so 1.9 ps or more remain when the chip is timed
+flat. The worst port hold at FF is 12.6 ps (``aresetn`` to the AXI4-Lite
+outputs).
 
 7 Power and static IR drop
 ==========================
 
-The workload test of the testbench gives 69.4 mW at TT, of which 56.1 mW
+The workload test of the testbench gives 69.0 mW at TT, of which 56.1 mW
 are the ten banks (estimate: the banks' own power is only what their view
 and the 2.0 mW each of the analysis state). The static drop from the bump
-feed points is 1.18 % on VDD (8.27 mV at bank 7) and 1.13 % on VSS, an
+feed points is 1.51 % on VDD (10.5 mV at bank 7) and 1.44 % on VSS, an
 estimate for the same reason. In a hierarchy the drops of the levels add,
-so of the 2 % that the chip allows on each rail the block takes 1.18 %,
-and 0.82 % (5.7 mV) is left for the package, the bumps and any chip grid
+so of the 2 % that the chip allows on each rail the block takes 1.51 %,
+and 0.49 % (3.4 mV) is left for the package, the bumps and any chip grid
 above the block's M9.
 
-The analysis assumed 16 um bumps on a 40 um checkerboard, fed at each
-crossing of a rail's M8 and M9 straps that lies wholly under a bump. The
+The analysis assumed 16 um bumps on a 40 um checkerboard, fed at the
+centre of each crossing of a rail's M8 and M9 straps (2 um wide, 6 um
+pitch) that lies wholly under a bump, 1 to 6 points a bump. The
 bump centres, in um from the block's lower left corner, are listed below.
 
 .. table::

@@ -302,7 +302,9 @@ The planned size was about 48,000 placed cells. At 32 lanes, the largest
 that the requirements allow, the block needs about 19,500 cells after
 synthesis and about 26,000 placed cells with scan, taps, the clock tree and
 repair. The planned size is therefore corrected to about 26,000 placed
-cells. Nothing was added to reach a size.
+cells, and the sign-off limits allow twice that. Nothing was added to
+reach a size. The release run placed 24,438 cells, 2,691 of them hold
+cells.
 
 9 Port budgets
 ==============

@@ -137,4 +137,7 @@ timing at the top can take.
    =================================  ================  ================
 
 The counts of the first table come from the hold report on the two final
-databases, each with its sign-off parasitics.
+databases, each with its sign-off parasitics. After the review fixes the
+release run holds 2,691 hold cells: the bank inputs took 838, 170 more,
+when the bank clock lead was cut from 40 to 30 ps, and its hold slack at
+FF is 7.9 ps.

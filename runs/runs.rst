@@ -29,6 +29,7 @@ folder.
    arrangement-row      (none)    route       +7.3    0          +1.8      0         0      6,756       ``bank_arrangements.rst``
    regions-registers    (none)    route       -10.7   n/a        +6.3      0         n/a    6,445       ``outline_52.rst``
    outline-52           e4aa164   sign-off    +41.0   0          +10.8     0         0      6,493       ``outline_52.rst``
+   release-1.0          ef225e4   sign-off    +39.9   0          +7.9      0         0      6,503       ``release_1_0.rst``
    ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -53,4 +54,6 @@ stopped at routing. The regions-registers run stopped in the route stage
 on its global-route limit, and its figures are those of the global-route
 repair, with the area of its clock tree stage. The outline-52 run's area is the cell area and the bank area of
 the sign-off report. Its sign-off failed only on the record of the first
-outline's figures, as its record explains.
+outline's figures, as its record explains. The release-1.0 run rebuilt
+the block from a clean checkout after the review fixes, gave SIGNOFF PASS
+and recorded ``signoff.csv``.
