@@ -47,7 +47,10 @@ with that record and passed.
 locked limits beside it to compare with. The markers of M8.S.6, M8.S.8,
 M9.S.6 and M9.S.8, 623 in the outline-52 run, are gone from the checked
 windows, and no marker of M6.W.3 or M7.W.3 was found. The deck ran on 36
-of the 126 windows, so the other 90 were not checked in this run.
+of the 126 windows. Two more draws on the same GDS
+(``signoff run ... --only drc --seed 2`` and ``--seed 3``) also passed,
+with no marker of those six rules, so at most 108 windows were checked;
+the draws may overlap, and which windows they took was not read.
 
 3 Own checks
 ============
@@ -111,6 +114,6 @@ the top reads 4 to 6 ps worse.
 6 Not checked
 =============
 
-The 90 windows of the die that the deck did not draw, the routing of a top
-to the block's pins, and the bank's behaviour at SS and FF, which rests on
-its typical-only view, were not checked.
+The windows of the die that none of the three draws took (at least 18 of
+126), the routing of a top to the block's pins, and the bank's behaviour
+at SS and FF, which rests on its typical-only view, were not checked.
