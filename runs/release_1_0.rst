@@ -18,6 +18,14 @@ release bars were then run on that result with
 about 17 minutes and the second 8. ``runs/signoff.csv`` and the layout
 pictures are copied from that run.
 
+A first clean-checkout run, of commit 8527805, was stopped by hand in its
+sign-off command when the review of the new floorplan found faults R9 to
+R12, and gave no verdict. Before the release run, the sign-off ``power``
+and ``ir`` checks alone were run on the layout with the new M8 and M9
+straps and the regenerated feed points, one at the centre of each strap
+crossing under a bump (19 for VDD, 24 for VSS). They gave 1.51 % and
+1.44 %, so that feed-point model was kept.
+
 2 Sign-off
 ==========
 

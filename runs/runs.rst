@@ -27,8 +27,11 @@ folder.
    arrangement-tiers    (none)    route       +9.8    0          +5.5      0         0      6,772       ``bank_arrangements.rst``
    arrangement-split    (none)    route       +12.3   0          +4.8      0         0      6,782       ``bank_arrangements.rst``
    arrangement-row      (none)    route       +7.3    0          +1.8      0         0      6,756       ``bank_arrangements.rst``
+   datapath-free        (none)    ECO         +16.3   0          +11.4     0         0      6,499       ``outline_52.rst``
    regions-registers    (none)    route       -10.7   n/a        +6.3      0         n/a    6,445       ``outline_52.rst``
    outline-52           e4aa164   sign-off    +41.0   0          +10.8     0         0      6,493       ``outline_52.rst``
+   release-attempt      8527805   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
+   mesh-ir-trial        (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
    release-1.0          ef225e4   sign-off    +39.9   0          +7.9      0         0      6,503       ``release_1_0.rst``
    ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
@@ -54,6 +57,15 @@ stopped at routing. The regions-registers run stopped in the route stage
 on its global-route limit, and its figures are those of the global-route
 repair, with the area of its clock tree stage. The outline-52 run's area is the cell area and the bank area of
 the sign-off report. Its sign-off failed only on the record of the first
-outline's figures, as its record explains. The release-1.0 run rebuilt
+outline's figures, as its record explains. The datapath-free run had
+the floorplan with regions that held no cells, because the scan swap
+dropped the registers from them; it routed and passed the ECO, and was the
+free-placement case of ``outline_52.rst``. The release-attempt run was a
+first clean-checkout sign-off of commit 8527805, stopped by hand during the
+sign-off command when the floorplan review found the faults R9 to R12, so
+it gave no verdict. The mesh-ir-trial ran only the sign-off ``power`` and
+``ir`` checks on the layout with the new M8 and M9 straps, to see whether
+one feed point at each strap crossing under a bump kept the drop within
+2 % (1.51 % on VDD, 1.44 % on VSS). The release-1.0 run rebuilt
 the block from a clean checkout after the review fixes, gave SIGNOFF PASS
 and recorded ``signoff.csv``.
