@@ -5,14 +5,16 @@
 SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
+CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml
+LATEST  := signoff/yuv_sampler_1_2.toml
 SIGNOFF := signoff
 JOBS    ?= 6
 
 LAYOUT_DIR ?= build/flow
-FINAL_DIR  ?= build/eco
+FINAL_DIR  ?= build/eco_1_2
 
-.PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks signoff \
-        frozen-exceptions clean
+.PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks \
+        level-checks signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -27,16 +29,27 @@ $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.txt $(LA
 # Function
 # ----------------------------------------------------------------------------
 
-# Reference model self-check, and the vectors it wrote still current
-model-check:
+# Reference model self-check, and the vectors it wrote still current, for
+# the frozen sources and each change's copy
+model-check: eco-sources
 	python3 model/test_model.py
 	python3 tests/cases/gen_vectors.py --check
+	for tree in $(ECO_1_1_DIR)/src $(ECO_1_2_DIR)/src; do \
+	    (cd $$tree && python3 model/test_model.py && python3 tests/cases/gen_vectors.py --check) || exit 1; \
+	done
 
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
+# The bench on the frozen design and on each change's copy
+bench: eco-sources
+	@status=0; \
+	for config in $(CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config --only lock,design,bench --out $(BUILD)/signoff/bench_$$name -j $(JOBS) || status=1; \
+	done; \
+	exit $$status
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
+# Mutants and coverage on the latest release
+mutants: eco-sources
+	$(SIGNOFF) run $(LATEST) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -59,42 +72,61 @@ vt-check: $(LAYOUT_DIR)/place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-check mutants synth layout equivalence early floorplan-check slice-check vt-check xprop scan-shift
+ci: model-check bench mutants synth layout equivalence early floorplan-check slice-check vt-check xprop scan-shift
+	$(MAKE) -C $(ECO_1_1_DIR)/src xprop
+	$(MAKE) -C $(ECO_1_2_DIR)/src xprop
 
 # ----------------------------------------------------------------------------
-# Sign-off, every check on the rebuilt layout
+# Sign-off, every check on the rebuilt layouts
 # ----------------------------------------------------------------------------
 
-# The own checks that stand beside the sign-off command, on the final layout
-final-checks: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v
-	python3 checks/floorplan_check.py --def $(FINAL_DIR)/final.def --floorplan-def $(FINAL_DIR)/floorplan.def \
-	  --chains $(FINAL_DIR)/scan_chains.txt --setup flow/floorplan.tcl flow/setup.tcl
-	python3 checks/slice_placement.py --def $(FINAL_DIR)/final.def --slots $(FINAL_DIR)/slice_slots.txt
-	python3 checks/vt_share.py --def $(FINAL_DIR)/final.def
-	python3 checks/spare_report.py --def $(FINAL_DIR)/final.def --out $(FINAL_DIR)/spare_report.txt
-	$(MAKE) clock-report
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt
-	$(MAKE) xprop
-	$(MAKE) views-check
+# The own checks beside the sign-off command, on one release's final
+# database. CHECK_DIR is the final folder, CHECK_TREE the sources it was
+# built from, and SPARES=1 adds the spare report.
+CHECK_DIR  ?= $(LAYOUT_DIR)
+CHECK_TREE ?= .
+SPARES     ?= 0
 
-# Every level from the committed files: release 1.0 from its commit, the
-# change on its routed database to GDS, the views, the sign-off command and
-# the own checks. Each part runs even when one before it fails, and the
-# target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff:
+level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
+	python3 checks/floorplan_check.py --def $(CHECK_DIR)/final.def --floorplan-def $(CHECK_DIR)/floorplan.def \
+	  --chains $(CHECK_DIR)/scan_chains.txt --setup flow/floorplan.tcl flow/setup.tcl
+	python3 checks/slice_placement.py --def $(CHECK_DIR)/final.def --slots $(CHECK_DIR)/slice_slots.txt
+	python3 checks/vt_share.py --def $(CHECK_DIR)/final.def
+	if [ "$(SPARES)" = 1 ]; then \
+	    python3 checks/spare_report.py --def $(CHECK_DIR)/final.def --out $(CHECK_DIR)/spare_report.txt \
+	      $(SPARE_FLAGS); \
+	fi
+	$(MAKE) clock-report FINAL_DIR=$(CHECK_DIR)
+	$(MAKE) -C $(CHECK_TREE) scan-shift SCAN_NETLIST=$(abspath $(CHECK_DIR)/final.v) \
+	  SCAN_CHAINS=$(abspath $(CHECK_DIR)/scan_chains.txt)
+	$(MAKE) -C $(CHECK_TREE) xprop
+
+# Each release's own checks, and the views of the latest
+final-checks:
 	@status=0; \
-	$(MAKE) synth eco-final views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k final-checks || status=1; \
+	echo "checks: release 1.0"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(LAYOUT_DIR) CHECK_TREE=. || status=1; \
+	echo "checks: release 1.1"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_1_DIR) CHECK_TREE=$(ECO_1_1_DIR)/src SPARES=1 || status=1; \
+	echo "checks: release 1.2"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_2_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
+	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt" || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# The frozen section of the sign-off configuration, from the change's
-# reports: every start cell that the change removed, by name
-frozen-exceptions: build/eco/final.odb
-	python3 flow/frozen_exceptions.py --start build/base/src/build/flow/final.def \
-	  --removed build/eco/reports/eco_removed.txt --fillers build/eco/reports/eco_replaced_fillers.txt \
-	  --added build/eco/reports/eco_added.txt --out signoff/yuv_sampler.frozen.toml \
-	  --filler-list runs/release_1_1_replaced_fillers.txt
+# Every level from the committed files: release 1.0 to GDS, the changes of
+# 1.1 and 1.2 on the databases before them, the views of the latest, the
+# sign-off command on each release's configuration and the own checks.
+# Each part runs even when one before it fails, and the target fails if
+# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff:
+	@status=0; \
+	$(MAKE) synth layout-final eco-final views || status=1; \
+	for config in $(CONFIGS); do \
+	    $(SIGNOFF) run $$config -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,7 +3,6 @@
   "files": [
     "rtl/yuv_sampler_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/revision_tie.sv",
     "rtl/bank_sram.sv",
     "rtl/staging_buffer.sv",
     "rtl/reg_block.sv",

@@ -87,19 +87,6 @@ proc open_clocked_stage {stage} {
     set_repair_cells
 }
 
-# The same for a database given by its path, such as the routed base of an
-# engineering change
-proc open_clocked_database {path} {
-    read_corner_libraries
-    read_db $path
-    set ::clock_tree_built 1
-    read_sdc $::sdc_file
-    set_propagated_clock [all_clocks]
-    source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set_repair_cells
-}
-
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def

@@ -32,7 +32,6 @@ PRODUCT_SHIFT = 32
 CONTROL = 0x00
 LUMA_LAYOUT = 0x04
 CHROMA_LAYOUT = 0x08
-ID = 0x0C
 LAYOUT_REGISTER = {LUMA: LUMA_LAYOUT, CHROMA: CHROMA_LAYOUT}
 
 SAMPLER_EN = 1 << 0
@@ -43,13 +42,6 @@ PLANE_EN = {LUMA: LUMA_EN, CHROMA: CHROMA_EN}
 
 REGISTER_RESET = {CONTROL: 0x0000_0000, LUMA_LAYOUT: 0x0000_0600, CHROMA_LAYOUT: 0x0000_0640}
 REGISTER_FIELDS = {CONTROL: 0x0000_000F, LUMA_LAYOUT: 0x000F_077F, CHROMA_LAYOUT: 0x000F_077F}
-
-# ID (release 1.1) is a read-only constant, not a register: no reset changes
-# it, and a write to its offset is rejected like any other refused write.
-ID_PART = 0x5953
-ID_MAJOR = 1
-ID_MINOR = 1
-ID_VALUE = ID_PART << 16 | ID_MAJOR << 8 | ID_MINOR
 
 PROBE_FIELD_BITS = {
     "tag":            16,
@@ -220,7 +212,6 @@ class YuvSampler:
     def write(self, offset, data, strobes=0xF):
         if not (0 <= offset <= 0xFF and 0 <= data <= 0xFFFF_FFFF and 0 <= strobes <= 0xF):
             raise ValueError("register write field out of range")
-        # ID is not in the register table, so a write to it is refused here too
         if offset not in self.registers:
             return SLVERR
         byte_mask = sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
@@ -231,8 +222,6 @@ class YuvSampler:
         return OKAY
 
     def read(self, offset):
-        if offset == ID:
-            return ID_VALUE, OKAY
         if offset not in self.registers:
             return 0, SLVERR
         return self.registers[offset], OKAY

@@ -43,10 +43,6 @@ module reg_block
   localparam logic [7:0]  CONTROL_OFFSET       = 8'h00;
   localparam logic [7:0]  LUMA_LAYOUT_OFFSET   = 8'h04;
   localparam logic [7:0]  CHROMA_LAYOUT_OFFSET = 8'h08;
-  localparam logic [7:0]  ID_OFFSET            = 8'h0C;
-  localparam logic [15:0] ID_PART              = 16'h5953;
-  localparam logic [7:0]  ID_MAJOR             = 8'd1;
-  localparam logic [7:0]  ID_MINOR             = 8'd1;
   localparam logic [1:0]  RESP_OKAY            = 2'b00;
   localparam logic [1:0]  RESP_SLVERR          = 2'b10;
   localparam layout_t     LUMA_RESET           = '{base: 7'd0,  rows_log2: 3'd6, skew: 4'd0};
@@ -250,22 +246,6 @@ module reg_block
   end
 
   // --------------------------------------------------------------------------
-  // ID (release 1.1)
-  // --------------------------------------------------------------------------
-  // The revision bits come from tie cells that the layout keeps by name; the
-  // part code folds into the read logic. ID is read only: a write to its
-  // offset is rejected by the write channel above as before.
-  localparam logic [15:0] ID_REVISION = {ID_MAJOR, ID_MINOR};
-
-  logic [15:0] id_revision;
-
-  for (genvar i = 0; i < 16; i++) begin : g_revision
-    revision_tie #(.VALUE(ID_REVISION[i])) u_tie (
-      .value_o (id_revision[i])
-    );
-  end
-
-  // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
   // Read data is the register value before the accepting edge.
@@ -302,8 +282,8 @@ module reg_block
       rdata_q <= 32'd0;
       rresp_q <= RESP_OKAY;
     end else begin
-      rdata_q <= (axi_araddr == ID_OFFSET) ? {ID_PART, id_revision} : register_word(axi_araddr);
-      rresp_q <= (known_offset(axi_araddr) | (axi_araddr == ID_OFFSET)) ? RESP_OKAY : RESP_SLVERR;
+      rdata_q <= register_word(axi_araddr);
+      rresp_q <= known_offset(axi_araddr) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

@@ -1,160 +1,11 @@
 # ----------------------------------------------------------------------------
-# yuv_sampler.toml    Sign-off configuration of the YUV sampler
+# yuv_sampler.toml    Sign-off configuration of release 1.0
 # ----------------------------------------------------------------------------
 
-include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.frozen.toml"]
+include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml"]
 design  = "design.json"
-
-# aclk is clk divided by two outside the block, with coinciding rising edges
-related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/yuv_sampler.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are put in by the layout flow after the floorplan"
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the locked ones
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = "rst_n"
-modes    = ["func"]
-input_ns = [0.0, 0.2]
-
-[[timing.port]]
-name     = "aresetn"
-modes    = ["func"]
-input_ns = [0.0, 0.8]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name      = "probe_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.025]
-output_ns = [0.0, 2.025]
-
-[[timing.port]]
-name      = "fill_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.475]
-output_ns = [0.0, 2.475]
-
-[[timing.port]]
-name      = "sample_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.25]
-output_ns = [0.0, 2.25]
-
-[[timing.port]]
-name      = "axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.25]
-output_ns = [0.0, 2.25]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.25]
-output_ns = [0.0, 2.25]
-
-[[timing.port]]
-name     = "aresetn"
-modes    = ["shift"]
-input_ns = [0.0, 2.25]
-
-[[timing.port]]
-name     = "rst_n"
-modes    = ["shift"]
-input_ns = [0.0, 1.125]
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from one clock to the other"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_wdata[7]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]",
-          "axi_wdata[15]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
-          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
-          "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
-reason = "reserved register bits, which ignore writes"
-
-# ----------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "core_width_um"
-min    = 133.05
-max    = 133.06
-
-[[goal]]
-figure = "core_height_um"
-min    = 83.15
-max    = 83.17
-
-# ----------------------------------------------------------------------------
-# Views that integration reads, committed and rebuilt by make views
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/yuv_sampler.lef"
-built     = "build/views/yuv_sampler.lef"
-
-[[rebuilt]]
-committed = "views/yuv_sampler_*.lib"
-built     = "build/views/yuv_sampler_*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
-
-[[rebuilt]]
-committed = "views/slice_placement.tcl"
-built     = "build/views/slice_placement.tcl"
-
-[[rebuilt]]
-committed = "views/slice_slots.txt"
-built     = "build/views/slice_slots.txt"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"

@@ -11,15 +11,10 @@ package sampler_scoreboard_pkg;
   localparam bit [7:0]  CONTROL_OFFSET       = 8'h00;
   localparam bit [7:0]  LUMA_LAYOUT_OFFSET   = 8'h04;
   localparam bit [7:0]  CHROMA_LAYOUT_OFFSET = 8'h08;
-  localparam bit [7:0]  ID_OFFSET            = 8'h0C;
 
   localparam bit [31:0] CONTROL_RESET        = 32'h0000_0000;
   localparam bit [31:0] LUMA_LAYOUT_RESET    = 32'h0000_0600;
   localparam bit [31:0] CHROMA_LAYOUT_RESET  = 32'h0000_0640;
-
-  // ID (release 1.1): part code 0x5953, major 1, minor 1. A read-only
-  // constant that no reset changes; a write to it is refused.
-  localparam bit [31:0] ID_VALUE             = 32'h5953_0101;
 
   localparam bit [31:0] CONTROL_MASK         = 32'h0000_000F;
   localparam bit [31:0] LAYOUT_MASK          = 32'h000F_077F;
@@ -469,15 +464,9 @@ package sampler_scoreboard_pkg;
       chroma_layout = CHROMA_LAYOUT_RESET;
     endfunction
 
-    // Offsets that take a write; ID is read only
     function bit mapped(bit [7:0] address);
       return address == CONTROL_OFFSET || address == LUMA_LAYOUT_OFFSET ||
              address == CHROMA_LAYOUT_OFFSET;
-    endfunction
-
-    // Offsets that answer a read with OKAY
-    function bit readable(bit [7:0] address);
-      return mapped(address) || address == ID_OFFSET;
     endfunction
 
     function bit [31:0] register_value(bit [7:0] address);
@@ -485,13 +474,12 @@ package sampler_scoreboard_pkg;
         CONTROL_OFFSET:       return control;
         LUMA_LAYOUT_OFFSET:   return luma_layout;
         CHROMA_LAYOUT_OFFSET: return chroma_layout;
-        ID_OFFSET:            return ID_VALUE;
         default:              return 32'h0;
       endcase
     endfunction
 
     function bit [1:0] read_response(bit [7:0] address);
-      return readable(address) ? RESP_OKAY : RESP_SLVERR;
+      return mapped(address) ? RESP_OKAY : RESP_SLVERR;
     endfunction
 
     function bit [1:0] register_write(bit [7:0] address, bit [31:0] data, bit [3:0] strobe);

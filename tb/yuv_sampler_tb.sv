@@ -941,7 +941,6 @@ module yuv_sampler_tb;
     aresetn = 1'b1;
     start_checking();
     cycle_start();
-    expect_id();
   endtask
 
   task automatic pulse_core_reset(longint reset_edge, int length = 1);
@@ -1003,16 +1002,6 @@ module yuv_sampler_tb;
     if (data !== value || seen !== response)
       fail($sformatf("read of %02h gave %08h resp %02b, expected %08h resp %02b", address,
                      data, seen, value, response));
-  endtask
-
-  // ID is a constant: a read returns it with OKAY after any reset or write.
-  // Reads queued before it complete first, so that the answer is its own.
-  task automatic expect_id();
-    longint limit;
-    limit = edge_count + 2000;
-    while (read_queue.size() != 0 && edge_count < limit) cycle_start();
-    if (read_queue.size() != 0) fail("register reads queued before the ID read never completed");
-    expect_read(ID_OFFSET, ID_VALUE, RESP_OKAY);
   endtask
 
   task automatic set_layouts(bit [31:0] luma, bit [31:0] chroma);
@@ -1372,7 +1361,6 @@ module yuv_sampler_tb;
       pulse_register_reset(edge_count + 4, 0);
     join
     wait_cycles(2);
-    expect_id();
     replay("tests/cases/vectors_limits.hex");
   endtask
 
@@ -1429,7 +1417,6 @@ module yuv_sampler_tb;
   task automatic run_layout();
     bit [31:0] configurations [$];
     bit [7:0]  unmapped [$];
-    bit [31:0] id_writes [$];
     watchdog_edges = 12000;
     power_up();
     initialize_buffer(layout_value(0, 7, 0), layout_value(0, 7, 0), ALL_ENABLES);
@@ -1468,9 +1455,8 @@ module yuv_sampler_tb;
     expect_read(CONTROL_OFFSET, 32'h5, RESP_OKAY);
 
     // Unmapped and unaligned offsets
-    // (0x0C is ID from release 1.1; the offsets one bit away from it stay unmapped)
-    unmapped = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09, 8'h0B, 8'h0D, 8'h0E,
-                 8'h0F, 8'h10, 8'h1C, 8'h2C, 8'h40, 8'h4C, 8'h80, 8'h8C, 8'hFC, 8'hFF};
+    unmapped = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09, 8'h0B, 8'h0C, 8'h10,
+                 8'h40, 8'h80, 8'hFC, 8'hFF};
     foreach (unmapped[k]) begin
       expect_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
       expect_read(unmapped[k], 32'h0, RESP_SLVERR);
@@ -1478,35 +1464,6 @@ module yuv_sampler_tb;
     expect_read(CONTROL_OFFSET, 32'h5, RESP_OKAY);
     expect_read(LUMA_LAYOUT_OFFSET, layout_value(120, 3, 9), RESP_OKAY);
     expect_read(CHROMA_LAYOUT_OFFSET, layout_value(64, 1, 3), RESP_OKAY);
-
-    // ID reads its constant, refuses every write, and a write to it changes
-    // neither ID nor the registers beside it
-    id_writes = '{32'h0000_0000, 32'hFFFF_FFFF, ~ID_VALUE, ID_VALUE, layout_value(0, 7, 0),
-                  32'h0000_000F};
-    expect_id();
-    foreach (id_writes[k]) begin
-      expect_write(ID_OFFSET, id_writes[k], k == 5 ? 4'b0001 : k == 3 ? 4'b0000 : 4'hF,
-                   RESP_SLVERR);
-      expect_id();
-      expect_read(CONTROL_OFFSET, 32'h5, RESP_OKAY);
-      expect_id();
-      expect_read(LUMA_LAYOUT_OFFSET, layout_value(120, 3, 9), RESP_OKAY);
-      expect_read(CHROMA_LAYOUT_OFFSET, layout_value(64, 1, 3), RESP_OKAY);
-      expect_read(8'h0B, 32'h0, RESP_SLVERR);
-      expect_read(8'h0D, 32'h0, RESP_SLVERR);
-      expect_read(8'h10, 32'h0, RESP_SLVERR);
-    end
-    // ID held while the read response waits, between unmapped neighbours
-    for (int delay = 0; delay < 4; delay++) begin
-      bit [31:0] data;
-      bit [1:0]  response;
-      expect_write(8'h0D, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
-      read_register(ID_OFFSET, data, response, delay);
-      if (data !== ID_VALUE || response !== RESP_OKAY)
-        fail($sformatf("read of ID with response delay %0d gave %08h resp %02b", delay, data,
-                       response));
-      expect_read(8'h0E, 32'h0, RESP_SLVERR);
-    end
 
     // Small and full planes, planes at the top, overlaps and every skew
     configurations = '{layout_value(0, 1, 0),    layout_value(0, 7, 9),
@@ -1589,7 +1546,6 @@ module yuv_sampler_tb;
     if (probes_accepted - base != 8) fail("a probe was accepted with SAMPLER_EN clear");
     sample_ready = 1'b1;
     while (model.pending.size() != 0) cycle_start();
-    expect_id();
     expect_read(CONTROL_OFFSET, CONTROL_RESET, RESP_OKAY);
     expect_read(LUMA_LAYOUT_OFFSET, LUMA_LAYOUT_RESET, RESP_OKAY);
     expect_read(CHROMA_LAYOUT_OFFSET, CHROMA_LAYOUT_RESET, RESP_OKAY);
@@ -1631,7 +1587,6 @@ module yuv_sampler_tb;
       if (last_probe_accept != reset_edge)
         fail($sformatf("last probe accepted at edge %0d, expected the register reset edge %0d",
                        last_probe_accept, reset_edge));
-      expect_id();
       drain();
       set_layouts(first_luma, first_chroma);
       set_control(ALL_ENABLES);
@@ -1846,7 +1801,6 @@ module yuv_sampler_tb;
               fail($sformatf("access after the register reset at %0d not taken at edge %0d",
                              reset_edge, reset_edge + 2));
             read_register(LUMA_LAYOUT_OFFSET, value, response);
-            expect_id();
           end
 
     // Reads cut at every aclk edge of the transfer
@@ -1870,7 +1824,6 @@ module yuv_sampler_tb;
                          : last_address_edge != reset_edge + 2 || last_data_edge != reset_edge + 2)
             fail($sformatf("access after the register reset at %0d not taken at edge %0d",
                            reset_edge, reset_edge + 2));
-          expect_id();
         end
 
     // Register reset after a refused write and read, after nonzero read data,
@@ -1883,10 +1836,9 @@ module yuv_sampler_tb;
         set_layouts(layout, layout_value(64, 6, 2));
         set_control(ALL_ENABLES);
         case (variant)
-          // A refused write (to ID) and a refused read (of its neighbour 0x0D)
           0: begin
-            expect_write(ID_OFFSET, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
-            expect_read(8'h0D, 32'h0, RESP_SLVERR);
+            expect_write(8'h0C, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+            expect_read(8'h0C, 32'h0, RESP_SLVERR);
           end
           1: expect_read(LUMA_LAYOUT_OFFSET, layout, RESP_OKAY);
           default: begin
@@ -1904,7 +1856,6 @@ module yuv_sampler_tb;
         expect_response_reset(12);
         if (write_queue.size() != 0 || read_queue.size() != 0)
           fail("a register access survived the register reset");
-        expect_id();
       end
     traffic_probes       = 1'b0;
     traffic_fill_percent = 0;
@@ -1939,7 +1890,6 @@ module yuv_sampler_tb;
     both_resets(register_edge, random.range(-3, 3), random.range(0, 1));
     wait_cycles(2);
     start_checking();
-    expect_id();
     initialize_buffer(layout_value(0, 6, 2), layout_value(64, 6, 7), ALL_ENABLES);
 
     // Resets together at several offsets, with traffic in flight
@@ -1954,7 +1904,6 @@ module yuv_sampler_tb;
       register_edge = edge_count + 6;
       both_resets(register_edge, offsets[k], k % 2);
       wait_cycles(8);
-      expect_id();
       expect_read(CONTROL_OFFSET, CONTROL_RESET, RESP_OKAY);
       expect_read(LUMA_LAYOUT_OFFSET, LUMA_LAYOUT_RESET, RESP_OKAY);
       expect_read(CHROMA_LAYOUT_OFFSET, CHROMA_LAYOUT_RESET, RESP_OKAY);
@@ -2166,7 +2115,7 @@ module yuv_sampler_tb;
                                 random.chance(85) ? ALL_ENABLES : 32'(random.next()) | 32'h3,
                                 4'hF, random.range(-2, 2), random.range(0, 2)});
       end else if (action < 60) begin
-        read_queue.push_back('{random.chance(80) ? 8'(4 * random.range(0, 3)) : 8'(random.next()),
+        read_queue.push_back('{random.chance(80) ? 8'(4 * random.range(0, 2)) : 8'(random.next()),
                                random.range(0, 3)});
       end else if (action < 62) begin
         longint reset_edge;
@@ -2177,7 +2126,6 @@ module yuv_sampler_tb;
         align_to_aclk();
         pulse_register_reset(edge_count + 2, random.range(0, 1));
         write_queue.push_back('{CONTROL_OFFSET, ALL_ENABLES, 4'hF, 0, 0});
-        expect_id();
       end
       wait_cycles(random.range(5, 60));
       if (model.control != ALL_ENABLES && write_queue.size() == 0 && random.chance(50))

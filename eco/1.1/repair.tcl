@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_repair.tcl    Timing repair of the patched layout
+# repair.tcl    Timing repair of the patched layout
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 set start [clock milliseconds]
 
 open_clocked_stage eco_patch

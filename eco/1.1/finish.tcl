@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_finish.tcl    Fillers back, checks and final files of the change
+# finish.tcl    Fillers back, checks and final files of the change
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 set start [clock milliseconds]
 
 open_clocked_stage eco_repair

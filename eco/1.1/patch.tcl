@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_patch.tcl    Functional patch and spare cells on the routed base
+# patch.tcl    Functional patch and spare cells on the routed base
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 set start [clock milliseconds]
 
 open_clocked_database $::env(BASE_DATABASE)
