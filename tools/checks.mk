@@ -2,8 +2,8 @@
 # checks.mk    Project checks that run the simulator
 # ----------------------------------------------------------------------------
 
-SIM_MODELS := tb/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
-              tb/cells/TIEHIx1_ASAP7_75t_L.sv tb/cells/TIELOx1_ASAP7_75t_L.sv
+# A change's copy of the sources may add cell models of its own.
+SIM_MODELS := tb/fakeregfile_128x64.sv $(sort $(wildcard tb/cells/*.sv))
 
 .PHONY: xprop
 

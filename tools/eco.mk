@@ -1,118 +1,187 @@
 # ============================================================================
-# eco.mk    Release 1.1 as an engineering change on the 1.0 layout
+# eco.mk    Engineering changes on the routed databases of releases
 # ============================================================================
 
-# The start is release 1.0's routed database, built again from the design
-# commit of 1.0. git archive takes that commit's files out of the history,
-# so a clone needs the history of main (a shallow one fails here).
-BASE_COMMIT := ef225e4529ebd4c033f4c27e187e064af610fb9d
-BASE_DIR    ?= build/base
-BASE_TREE   := $(BASE_DIR)/src
-BASE_FLOW   := $(BASE_TREE)/build/flow
-ECO_DIR     ?= build/eco
-ECO_PATCH   ?= u_reg_block.rdata_q[0]/D u_reg_block.rdata_q[1]/D u_reg_block.rdata_q[2]/D \
-               u_reg_block.rdata_q[3]/D u_reg_block.rdata_q[4]/D u_reg_block.rdata_q[5]/D \
-               u_reg_block.rdata_q[6]/D u_reg_block.rdata_q[7]/D u_reg_block.rdata_q[8]/D \
-               u_reg_block.rdata_q[9]/D u_reg_block.rdata_q[10]/D u_reg_block.rdata_q[11]/D \
-               u_reg_block.rdata_q[12]/D u_reg_block.rdata_q[13]/D u_reg_block.rdata_q[14]/D \
-               u_reg_block.rdata_q[15]/D u_reg_block.rdata_q[16]/D u_reg_block.rdata_q[17]/D \
-               u_reg_block.rdata_q[20]/D u_reg_block.rdata_q[22]/D u_reg_block.rdata_q[24]/D \
-               u_reg_block.rdata_q[27]/D u_reg_block.rdata_q[28]/D u_reg_block.rdata_q[30]/D \
-               u_reg_block.rresp_q[1]/D
-ECO_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*) \
-               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+# Each change has a folder under eco/ with its patch of the sources, its
+# stage scripts and its sign-off design file. The patch goes onto a copy of
+# the sources of the release before it, under build/, and that copy is
+# synthesized on its own. The start of release 1.1 is the 1.0 database
+# that this checkout builds, and the start of 1.2 is the final database of
+# 1.1.
+ECO_COPIED   := Makefile design.json rtl tb model tests constraints tools flow checks
+ECO_SOURCES  := Makefile design.json $(sort $(shell find rtl tb model tests constraints tools flow checks -type f))
+ECO_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-eco_sum = $(patsubst %,$(ECO_DIR)/sums/%.sha256,$(1))
+ECO_1_1_DIR  := build/eco_1_1
+ECO_1_2_DIR  := build/eco_1_2
 
-$(ECO_DIR)/sums/%.sha256: layout-force
+eco_sum = $(patsubst %,build/eco_sums/%.sha256,$(1))
+
+build/eco_sums/%.sha256: layout-force
 	@mkdir -p $(dir $@)
 	@sha256sum $* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
-# Release 1.0 from its own commit
+# Patched copies of the sources
 # ----------------------------------------------------------------------------
 
-$(BASE_TREE)/Makefile:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
-	    echo "eco: commit $(BASE_COMMIT) of release 1.0 is not in this clone;"; \
-	    echo "eco: a full clone of main, or git fetch --unshallow, brings it"; exit 1; }
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+# $(1) copy folder, $(2) tree to copy, $(3) patch. The copy keeps its own
+# build folder, so its synthesis reruns only for new content.
+define eco_copy
+	@rm -rf $(1).part
+	@mkdir -p $(1).part
+	@(cd $(2) && tar -cf - $(ECO_COPIED)) | tar -xf - -C $(1).part
+	@patch -d $(1).part -p1 --quiet --no-backup-if-mismatch < $(3) \
+	    || { echo "eco: $(3) does not apply to $(2)"; rm -rf $(1).part; exit 1; }
+	@if [ -d $(1)/build ]; then mv $(1)/build $(1).part/build; fi
+	@rm -rf $(1)
+	@mv $(1).part $(1)
+	@touch $(1)/.patched
+	@echo "eco: $(3) applied to a copy of $(2) in $(1)"
+endef
 
-$(BASE_FLOW)/final.odb: $(BASE_TREE)/Makefile
-	$(MAKE) -C $(BASE_TREE) synth layout-final > $(BASE_DIR)/build.log 2>&1 \
-	    || { tail -20 $(BASE_DIR)/build.log; echo "eco: the 1.0 build failed, see $(BASE_DIR)/build.log"; exit 1; }
-	@echo "eco: release 1.0 rebuilt from $(BASE_COMMIT)"
+# $(1) copy folder, $(2) log
+define eco_synth
+	@echo "eco: synthesis of $(1)"
+	@$(MAKE) -C $(1) synth > $(2) 2>&1 || { tail -20 $(2); echo "eco: synthesis failed, see $(2)"; exit 1; }
+	@touch $(1)/build/synth/yuv_sampler.v
+endef
 
-$(BASE_FLOW)/final.def $(BASE_FLOW)/final.v $(BASE_TREE)/build/synth/yuv_sampler.v: $(BASE_FLOW)/final.odb ;
+$(ECO_1_1_DIR)/src/.patched: $(call eco_sum,eco/1.1/change.patch $(ECO_SOURCES))
+	@mkdir -p $(ECO_1_1_DIR)
+	$(call eco_copy,$(ECO_1_1_DIR)/src,.,eco/1.1/change.patch)
 
-.PHONY: base
-base: $(BASE_FLOW)/final.odb
+$(ECO_1_2_DIR)/src/.patched: $(ECO_1_1_DIR)/src/.patched $(call eco_sum,eco/1.2/change.patch)
+	@mkdir -p $(ECO_1_2_DIR)
+	$(call eco_copy,$(ECO_1_2_DIR)/src,$(ECO_1_1_DIR)/src,eco/1.2/change.patch)
 
-# ----------------------------------------------------------------------------
-# Changed cones
-# ----------------------------------------------------------------------------
+$(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v: $(ECO_1_1_DIR)/src/.patched
+	$(call eco_synth,$(ECO_1_1_DIR)/src,$(ECO_1_1_DIR)/synthesis.log)
 
-$(ECO_DIR)/cones.tcl: $(BASE_TREE)/build/synth/yuv_sampler.v build/synth/yuv_sampler.v \
-		$(call eco_sum,flow/eco_cones.py tools/eco.mk)
-	@mkdir -p $(ECO_DIR)/reports
-	python3 flow/eco_cones.py --old $(BASE_TREE)/build/synth/yuv_sampler.v --new build/synth/yuv_sampler.v \
-	    --liberty $(ECO_LIBERTY) --patch $(foreach point,$(ECO_PATCH),'$(point)') --keep 'u_reg_block.g_revision*' --tcl $@ --report $(ECO_DIR)/reports/eco_cones.rpt
+$(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v: $(ECO_1_2_DIR)/src/.patched
+	$(call eco_synth,$(ECO_1_2_DIR)/src,$(ECO_1_2_DIR)/synthesis.log)
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_1_1_DIR)/src/.patched $(ECO_1_2_DIR)/src/.patched
+eco-synth: $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
+# $(1) change folder under eco/, $(2) stage script, $(3) build folder,
+# $(4) start database
 define eco_stage
-	@mkdir -p $(ECO_DIR)
-	@echo "eco: $(1)"
+	@mkdir -p $(3)
+	@echo "eco: $(1) $(2)"
 	@start=$$(date +%s); \
-	if BUILD_DIR=$(ECO_DIR) BASE_DATABASE=$(BASE_FLOW)/final.odb \
-	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl \
-	   > $(ECO_DIR)/$(1).log 2>&1; then \
-	    echo "eco: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	if BUILD_DIR=$(3) BASE_DATABASE=$(4) \
+	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit eco/$(1)/$(2).tcl \
+	   > $(3)/$(2).log 2>&1; then \
+	    echo "eco: $(1) $(2) done in $$(( $$(date +%s) - start )) s"; \
 	else \
-	    tail -20 $(ECO_DIR)/$(1).log; \
-	    echo "eco: $(1) failed, see $(ECO_DIR)/$(1).log"; \
+	    tail -20 $(3)/$(2).log; \
+	    echo "eco: $(1) $(2) failed, see $(3)/$(2).log"; \
 	    exit 1; \
 	fi
 endef
 
-eco_common = $(call eco_sum,flow/setup.tcl $(LAYOUT_SDC))
+eco_common = $(call eco_sum,eco/setup.tcl flow/setup.tcl $(LAYOUT_SDC))
 
-$(ECO_DIR)/eco_patch.odb: $(BASE_FLOW)/final.odb $(ECO_DIR)/cones.tcl $(call eco_sum,flow/eco_patch.tcl) $(eco_common)
-	$(call eco_stage,eco_patch)
-
-$(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_patch.odb $(call eco_sum,flow/eco_repair.tcl) $(eco_common)
-	$(call eco_stage,eco_repair)
-
-# The finish stage writes final.odb, final.def and final.v, and takes the
-# floorplan, chain and slot files of the base for the checks.
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_repair.odb $(call eco_sum,flow/eco_finish.tcl) $(eco_common)
-	$(call eco_stage,eco_finish)
-	cp $(BASE_FLOW)/floorplan.def $(BASE_FLOW)/scan_chains.txt $(BASE_FLOW)/slice_slots.txt $(ECO_DIR)/
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/floorplan.def $(ECO_DIR)/scan_chains.txt \
-	$(ECO_DIR)/slice_slots.txt: $(ECO_DIR)/final.odb ;
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
+# $(1) build folder
+define eco_gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
-	    -rd def=$(ECO_DIR)/final.def \
-	    -rd out=$(@:.gds=.part.gds)
-	mv $(@:.gds=.part.gds) $@
+	    -rd def=$(1)/final.def \
+	    -rd out=$(1)/final.part.gds
+	mv $(1)/final.part.gds $(1)/final.gds
+endef
 
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(call eco_sum,flow/picture.py)
+# ----------------------------------------------------------------------------
+# Release 1.1: ID register and spare cells
+# ----------------------------------------------------------------------------
+
+# The registers whose next state the 1.1 RTL changes
+ECO_1_1_PATCH := u_reg_block.rdata_q[0]/D u_reg_block.rdata_q[1]/D u_reg_block.rdata_q[2]/D \
+                 u_reg_block.rdata_q[3]/D u_reg_block.rdata_q[4]/D u_reg_block.rdata_q[5]/D \
+                 u_reg_block.rdata_q[6]/D u_reg_block.rdata_q[7]/D u_reg_block.rdata_q[8]/D \
+                 u_reg_block.rdata_q[9]/D u_reg_block.rdata_q[10]/D u_reg_block.rdata_q[11]/D \
+                 u_reg_block.rdata_q[12]/D u_reg_block.rdata_q[13]/D u_reg_block.rdata_q[14]/D \
+                 u_reg_block.rdata_q[15]/D u_reg_block.rdata_q[16]/D u_reg_block.rdata_q[17]/D \
+                 u_reg_block.rdata_q[20]/D u_reg_block.rdata_q[22]/D u_reg_block.rdata_q[24]/D \
+                 u_reg_block.rdata_q[27]/D u_reg_block.rdata_q[28]/D u_reg_block.rdata_q[30]/D \
+                 u_reg_block.rresp_q[1]/D
+ECO_1_1_START := $(LAYOUT_DIR)/final.odb
+
+$(ECO_1_1_DIR)/cones.tcl: build/synth/yuv_sampler.v $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v \
+		$(call eco_sum,flow/eco_cones.py tools/eco.mk)
+	@mkdir -p $(ECO_1_1_DIR)/reports
+	python3 flow/eco_cones.py --old build/synth/yuv_sampler.v --new $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v \
+	    --liberty $(ECO_LIBERTY) --patch $(foreach point,$(ECO_1_1_PATCH),'$(point)') \
+	    --keep 'u_reg_block.g_revision*' --tcl $@ --report $(ECO_1_1_DIR)/reports/eco_cones.rpt
+
+$(ECO_1_1_DIR)/eco_patch.odb: $(ECO_1_1_START) $(ECO_1_1_DIR)/cones.tcl $(call eco_sum,eco/1.1/patch.tcl) $(eco_common)
+	$(call eco_stage,1.1,patch,$(ECO_1_1_DIR),$(ECO_1_1_START))
+
+$(ECO_1_1_DIR)/eco_repair.odb: $(ECO_1_1_DIR)/eco_patch.odb $(call eco_sum,eco/1.1/repair.tcl) $(eco_common)
+	$(call eco_stage,1.1,repair,$(ECO_1_1_DIR),$(ECO_1_1_START))
+
+# The finish stage writes final.odb, final.def and final.v. The floorplan,
+# chain and slot files of the start come along for the checks.
+$(ECO_1_1_DIR)/final.odb: $(ECO_1_1_DIR)/eco_repair.odb $(call eco_sum,eco/1.1/finish.tcl) $(eco_common)
+	$(call eco_stage,1.1,finish,$(ECO_1_1_DIR),$(ECO_1_1_START))
+	cp $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/slice_slots.txt $(ECO_1_1_DIR)/
+
+$(ECO_1_1_DIR)/final.def $(ECO_1_1_DIR)/final.v $(ECO_1_1_DIR)/floorplan.def $(ECO_1_1_DIR)/scan_chains.txt \
+	$(ECO_1_1_DIR)/slice_slots.txt $(ECO_1_1_DIR)/base_cells.txt: $(ECO_1_1_DIR)/final.odb ;
+
+$(ECO_1_1_DIR)/final.gds: $(ECO_1_1_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
+	$(call eco_gds,$(ECO_1_1_DIR))
+
+# The frozen section of the 1.1 configuration, from the change's reports
+.PHONY: frozen-exceptions-1.1
+frozen-exceptions-1.1: $(ECO_1_1_DIR)/final.odb
+	python3 eco/1.1/frozen_exceptions.py --start $(LAYOUT_DIR)/final.def \
+	  --removed $(ECO_1_1_DIR)/reports/eco_removed.txt --fillers $(ECO_1_1_DIR)/reports/eco_replaced_fillers.txt \
+	  --added $(ECO_1_1_DIR)/reports/eco_added.txt --out signoff/yuv_sampler_1_1.frozen.toml \
+	  --filler-list runs/release_1_1_replaced_fillers.txt
+
+# ----------------------------------------------------------------------------
+# Release 1.2: STATUS register, by metal alone on the spares of 1.1
+# ----------------------------------------------------------------------------
+
+ECO_1_2_START := $(ECO_1_1_DIR)/final.odb
+
+$(ECO_1_2_DIR)/metal_patch.odb: $(ECO_1_2_START) $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v \
+		$(call eco_sum,eco/1.2/metal_patch.tcl eco/1.2/spares.tcl) $(eco_common)
+	$(call eco_stage,1.2,metal_patch,$(ECO_1_2_DIR),$(ECO_1_2_START))
+
+$(ECO_1_2_DIR)/final.odb: $(ECO_1_2_DIR)/metal_patch.odb $(call eco_sum,eco/1.2/metal_finish.tcl) $(eco_common)
+	$(call eco_stage,1.2,metal_finish,$(ECO_1_2_DIR),$(ECO_1_2_START))
+	cp $(ECO_1_1_DIR)/floorplan.def $(ECO_1_1_DIR)/scan_chains.txt $(ECO_1_1_DIR)/slice_slots.txt $(ECO_1_2_DIR)/
+
+$(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/floorplan.def $(ECO_1_2_DIR)/scan_chains.txt \
+	$(ECO_1_2_DIR)/slice_slots.txt: $(ECO_1_2_DIR)/final.odb ;
+
+$(ECO_1_2_DIR)/final.gds: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
+	$(call eco_gds,$(ECO_1_2_DIR))
+
+$(ECO_1_2_DIR)/final.png: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd def=$(ECO_DIR)/final.def \
-	    -rd slots=$(ECO_DIR)/slice_slots.txt \
-	    -rd base=$(ECO_DIR)/base_cells.txt \
+	    -rd def=$(ECO_1_2_DIR)/final.def \
+	    -rd slots=$(ECO_1_2_DIR)/slice_slots.txt \
+	    -rd used=$(ECO_1_2_DIR)/reports/spares_used.txt \
 	    -rd out=$@
 
-.PHONY: eco eco-final eco-clean
-eco: $(ECO_DIR)/final.odb
-eco-final: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-1.1 eco-1.2 eco-final eco-clean
+eco-1.1: $(ECO_1_1_DIR)/final.gds
+eco-1.2: $(ECO_1_2_DIR)/final.gds
+eco-final: eco-1.1 eco-1.2 $(ECO_1_2_DIR)/final.png
 
 eco-clean:
-	rm -rf $(ECO_DIR)
+	rm -rf $(ECO_1_1_DIR) $(ECO_1_2_DIR) build/eco_sums

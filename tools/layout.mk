@@ -105,8 +105,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call layout_sum,flow/merge_gd
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def $(call layout_sum,flow/picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd def=$(FINAL_DIR)/final.def \
-	    -rd slots=$(FINAL_DIR)/slice_slots.txt \
+	    -rd def=$(LAYOUT_DIR)/final.def \
+	    -rd slots=$(LAYOUT_DIR)/slice_slots.txt \
 	    -rd out=$@
 
 # Clock skew, insertion and bank lead of the routed database, measured anew
