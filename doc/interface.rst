@@ -236,7 +236,8 @@ The registers are listed below. Bits not named read as 0 and ignore writes.
                                                 [3] CHROMA_EN
    0x04     LUMA_LAYOUT       RW    0x00000600  [6:0] BASE, [10:8] ROWS_LOG2, [19:16] SKEW
    0x08     CHROMA_LAYOUT     RW    0x00000640  [6:0] BASE, [10:8] ROWS_LOG2, [19:16] SKEW
-   0x0C     ID                RO    0x59530101  [7:0] MINOR, [15:8] MAJOR, [31:16] PART
+   0x0C     ID                RO    0x59530102  [7:0] MINOR, [15:8] MAJOR, [31:16] PART
+   0x10     STATUS            RO    see text    [0] IDLE, [1] FILL_IDLE
    =======  ================  ====  ==========  ==============================================
 
 A plane has 2^ROWS_LOG2 tile rows at SRAM addresses BASE to
@@ -246,17 +247,25 @@ ROWS_LOG2 = 0, BASE + 2^ROWS_LOG2 > 128, or SKEW > 9. Planes may overlap,
 and then alias each other's rows.
 
 ID (from release 1.1) tells the block and its revision apart: PART is the
-part code 0x5953, MAJOR and MINOR the revision (1 and 1 in release 1.1). ID
-is a constant, not a register: reset does not change it, and a read of it
-returns OKAY with the constant. A write to 0x0C returns SLVERR and changes
-nothing, as any other rejected write does. Each bit of MAJOR and MINOR is
-driven by a tie cell of its own, with a tie cell of the other value beside
-it, so that a later revision can be set by a change of metal alone.
+part code 0x5953, MAJOR and MINOR the revision (1 and 2 in release 1.2, 1
+and 1 in release 1.1). ID is a constant, not a register: reset does not
+change it, and a read of it returns OKAY with the constant. A write to 0x0C
+returns SLVERR and changes nothing, as any other rejected write does. Each
+bit of MAJOR and MINOR is driven by a tie cell of its own, with a tie cell
+of the other value beside it, so that a later revision can be set by a
+change of metal alone.
 
-A read of any offset other than 0x00, 0x04, 0x08 or 0x0C, and a write to
-any offset other than 0x00, 0x04 or 0x08 (including one that is not word
-aligned), returns SLVERR, reads 0 and writes nothing. In release 1.0 a read
-of 0x0C was such an access and returned SLVERR with 0.
+STATUS (from release 1.2) tells the chip's power manager when the sampler
+holds no work, so that its clock can be gated. Its bits are read from core
+registers and have no reset of their own. Section 6.5 gives exactly when
+each bit reads 1. A read of 0x10 returns OKAY. A write to 0x10 returns
+SLVERR and changes nothing.
+
+A read of any offset other than 0x00, 0x04, 0x08, 0x0C or 0x10, and a
+write to any offset other than 0x00, 0x04 or 0x08 (including one that is
+not word aligned), returns SLVERR, reads 0 and writes nothing. In release
+1.0 a read of 0x0C, and in releases 1.0 and 1.1 a read of 0x10, was such
+an access and returned SLVERR with 0.
 
 6.2 Write and read timing
 -------------------------
@@ -318,3 +327,47 @@ register port, a transfer cannot complete at an ``aclk`` edge that samples
 register reset changes nothing until the next ``aclk`` edge samples it. A
 register reset clears a held write address, write data, pending write
 response and pending read response.
+
+6.5 Status
+----------
+
+A read accepted at an ``aclk`` edge takes STATUS as it stands before that
+edge (Section 6.2). Let the edge that accepts the read be core edge n, one
+of the core edges that coincide with ``aclk`` edges. The two bits then read
+as follows.
+
+.. table::
+
+   =========  ===================================================================
+   Bit        Reads 1 exactly when
+   =========  ===================================================================
+   IDLE       every probe accepted after the last core reset edge and at core
+              edge n - 1 or earlier has had its sample accepted at core edge
+              n - 2 or earlier
+   FILL_IDLE  no fill was accepted at core edge n - 1, and none at core edge
+              n - 2 unless core edge n - 1 is a core reset edge
+   =========  ===================================================================
+
+IDLE is 0 while a probe waits in the probe queue, while it is set up,
+issued or anywhere in the pipeline, and while its sample waits at the
+sample port, for example with ``sample_ready`` held low. It comes from the
+probe queue's count and the sequencer's credits (YUV Texture Sampler
+Specification, Section 4.2). A credit returns one edge after the sample
+leaves, so a read accepted at the edge just after the last sample's
+handshake still reads 0 and the one after it reads 1. With one probe
+accepted at edge 0 and ``sample_ready`` high, the sample is accepted at
+edge 20 and IDLE reads 1 from a read accepted at edge 22 on.
+
+FILL_IDLE is 0 from the edge after a fill is accepted until the edge at
+which it is written to its banks, two edges after acceptance (Section 2.1).
+A fill accepted at edge a is written at edge a + 2, and FILL_IDLE reads 1
+from a read accepted at edge a + 3 on, unless another fill follows.
+
+A core reset edge empties the probe queue, the pipeline, the output queue
+and the fill path, so both bits read 1 at a read accepted at any later edge
+until the next probe or fill is accepted, and also while ``rst_n`` is held
+low. A fill accepted at the edge just before a core reset edge is dropped
+and does not hold FILL_IDLE at 0 after it. A register reset changes
+neither bit. STATUS can be read at the first ``aclk`` edge after a register
+reset ends, as any register can.
+

@@ -339,12 +339,15 @@ clock period that its functional budget takes. The combinational path from
 10 Releases and changes
 =======================
 
-Release 1.0 is the block as laid out from the frozen RTL. Each later
-release lists below what it changes and why. A release after 1.0 is made
-as an engineering change on the routed database of the release before it,
-never as a new layout: ports, pins, pin order, outline, the placement of
-every cell that the change does not touch and the clock tree stay as they
-were.
+Release 1.0 is the block as laid out from the frozen RTL, and the RTL,
+testbench, model, constraints and layout scripts of the repository stay
+those of release 1.0. Each later release lists below what it changes and
+why. A release after 1.0 is made as an engineering change on the routed
+database of the release before it, never as a new layout: ports, pins,
+pin order, outline, the placement of every cell that the change does not
+touch and the clock tree stay as they were. Its changes to the RTL, the
+model and the testbench are kept as a patch that the build applies to a
+copy of the sources, and it has a sign-off configuration of its own.
 
 10.1 Release 1.1
 ----------------
@@ -372,4 +375,30 @@ freeze, and nothing else in the RTL changes.
   of the register block is synthesised again, its changed cones replace
   the old ones, new cells go into free sites and only the touched nets are
   routed again.
+
+10.2 Release 1.2
+----------------
+
+Change request: the chip's power manager gates the sampler's clock only
+when the sampler holds no work, and release 1.1 gives software no way to
+see that. This is the only reason for the RTL change of release 1.2.
+
+- A read-only register STATUS at offset 0x10 (YUV Sampler Ports and
+  Registers, Sections 6.1 and 6.5): [0] IDLE, set when no probe is held in
+  the probe queue or anywhere in the pipeline and no sample waits at the
+  sample port, and [1] FILL_IDLE, set when no accepted fill is still to be
+  written to the banks. Other bits read 0. A read returns OKAY; a write
+  returns SLVERR and changes nothing. Every other offset keeps its
+  behaviour.
+- IDLE is the probe queue's count at zero and the sequencer's credit count
+  at four. FILL_IDLE is the fill register's valid and the ten bank write
+  enable registers all low. Both come from registers that release 1.1
+  already has, and the change adds no register.
+- ID reads 0x59530102. The two changed revision bits move to their other
+  tie cells.
+- The change is made on the routed database of release 1.1 by metal
+  alone. Every cell of release 1.1, fill included, stays the same cell in
+  the same place. The new logic is built from spare cells of release 1.1,
+  whose tied inputs are opened and wired (YUV Sampler Floorplan,
+  Section 14).
 
