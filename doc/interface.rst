@@ -341,9 +341,9 @@ as follows.
    =========  ===================================================================
    Bit        Reads 1 exactly when
    =========  ===================================================================
-   IDLE       every probe accepted after the last core reset edge and at core
-              edge n - 1 or earlier has had its sample accepted at core edge
-              n - 2 or earlier
+   IDLE       every probe accepted at core edge n - 1 or earlier, and after the
+              last core reset edge at or before n - 1, has had its sample
+              accepted at core edge n - 2 or earlier
    FILL_IDLE  no fill was accepted at core edge n - 1, and none at core edge
               n - 2 unless core edge n - 1 is a core reset edge
    =========  ===================================================================
@@ -353,15 +353,16 @@ issued or anywhere in the pipeline, and while its sample waits at the
 sample port, for example with ``sample_ready`` held low. It comes from the
 probe queue's count and the sequencer's credits (YUV Texture Sampler
 Specification, Section 4.2). A credit returns one edge after the sample
-leaves, so a read accepted at the edge just after the last sample's
-handshake still reads 0 and the one after it reads 1. With one probe
+leaves, so with the last sample accepted at edge s, a read accepted at
+edge s + 1 still reads 0 and one accepted at edge s + 2 or later reads 1. With one probe
 accepted at edge 0 and ``sample_ready`` high, the sample is accepted at
 edge 20 and IDLE reads 1 from a read accepted at edge 22 on.
 
-FILL_IDLE is 0 from the edge after a fill is accepted until the edge at
-which it is written to its banks, two edges after acceptance (Section 2.1).
-A fill accepted at edge a is written at edge a + 2, and FILL_IDLE reads 1
-from a read accepted at edge a + 3 on, unless another fill follows.
+A fill accepted at edge a is written to its banks at edge a + 2 (YUV
+Texture Sampler Specification, Section 3.2). It holds FILL_IDLE at 0 for
+reads accepted at edges a + 1 and a + 2, and FILL_IDLE reads 1 from a read
+accepted at edge a + 3 on, unless another fill follows. A read accepted at
+edge a itself does not see that fill.
 
 A core reset edge empties the probe queue, the pipeline, the output queue
 and the fill path, so both bits read 1 at a read accepted at any later edge
@@ -369,5 +370,6 @@ until the next probe or fill is accepted, and also while ``rst_n`` is held
 low. A fill accepted at the edge just before a core reset edge is dropped
 and does not hold FILL_IDLE at 0 after it. A register reset changes
 neither bit. STATUS can be read at the first ``aclk`` edge after a register
-reset ends, as any register can.
+reset ends, as any register can. Before the first core reset after
+power-up the core registers, and so both bits, are undefined.
 

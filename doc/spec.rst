@@ -391,9 +391,12 @@ see that. This is the only reason for the RTL change of release 1.2.
   returns SLVERR and changes nothing. Every other offset keeps its
   behaviour.
 - IDLE is the probe queue's count at zero and the sequencer's credit count
-  at four. FILL_IDLE is the fill register's valid and the ten bank write
-  enable registers all low. Both come from registers that release 1.1
-  already has, and the change adds no register.
+  at four. FILL_IDLE is the fill register's valid low and the write enable
+  registers of banks 0, 2 and 6 low. A fill writes four banks in a row
+  (modulo 10), and every such run holds bank 0, 2 or 6, so these three
+  enables stand for all ten and the bit needs fewer spare cells. Both bits
+  come from registers that release 1.1 already has, and the change adds no
+  register.
 - ID reads 0x59530102. The two changed revision bits move to their other
   tie cells.
 - The change is made on the routed database of release 1.1 by metal

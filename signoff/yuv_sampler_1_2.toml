@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# yuv_sampler_1_2.toml    Sign-off configuration of release 1.2
+# ----------------------------------------------------------------------------
+
+include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml"]
+name    = "yuv_sampler-1.2"
+design  = "eco/1.2/design.json"
+
+# The 1.2 sources are the 1.1 copy with eco/1.2/change.patch, made by make
+# eco-sources. The layout is the metal change on the routed 1.1 database.
+[files]
+synth = "build/eco_1_2/src/build/synth/yuv_sampler.v"
+def   = "build/eco_1_2/final.def"
+gds   = "build/eco_1_2/final.gds"
+
+# Every cell of 1.1 stays, fill included, so only metal and via layers
+# change, and none of the power mesh above M7.
+[frozen]
+start  = "build/eco_1_1/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9", "V7"]
+
+# ----------------------------------------------------------------------------
+# Targets of the change
+# ----------------------------------------------------------------------------
+
+# ID reads revision 1.2
+[[goal]]
+figure = "bench_id_revision"
+min    = 258
+max    = 258
+
+# IDLE reads 1 first at a read accepted two core edges after the last
+# sample, FILL_IDLE three after the last fill.
+[[goal]]
+figure = "bench_status_idle_edges"
+min    = 2
+max    = 2
+
+[[goal]]
+figure = "bench_status_fill_idle_edges"
+min    = 3
+max    = 3
+
+# A change of metal alone: no cell is added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The tie nets of three clusters, the new nets and the nets they read
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
+
+# ----------------------------------------------------------------------------
+# Faults of the change
+# ----------------------------------------------------------------------------
+
+# The change's patch with the revision of 1.1 must fail the bench.
+[[fault]]
+patch = "eco/1.2/faults/previous_revision.patch"
+build = "make build/eco_1_2/src/.patched"
+fails = "bench"
+
+# IDLE taken from the probe queue alone, without the credits, must fail it.
+[[fault]]
+patch = "eco/1.2/faults/idle_without_credits.patch"
+build = "make build/eco_1_2/src/.patched"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Views that integration reads, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/yuv_sampler.lef"
+built     = "build/views/yuv_sampler.lef"
+
+[[rebuilt]]
+committed = "views/yuv_sampler_*.lib"
+built     = "build/views/yuv_sampler_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/slice_placement.tcl"
+built     = "build/views/slice_placement.tcl"
+
+[[rebuilt]]
+committed = "views/slice_slots.txt"
+built     = "build/views/slice_slots.txt"
