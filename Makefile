@@ -38,13 +38,18 @@ model-check: eco-sources
 	    (cd $$tree && python3 model/test_model.py && python3 tests/cases/gen_vectors.py --check) || exit 1; \
 	done
 
-# The bench on the frozen design and on each change's copy
+# The bench on the frozen design and on each change's copy, side by side
 bench: eco-sources
-	@status=0; \
+	@pids=""; \
 	for config in $(CONFIGS); do \
 	    name=$$(basename $$config .toml); \
-	    $(SIGNOFF) run $$config --only lock,design,bench --out $(BUILD)/signoff/bench_$$name -j $(JOBS) || status=1; \
+	    mkdir -p $(BUILD)/signoff; \
+	    $(SIGNOFF) run $$config --only lock,design,bench --out $(BUILD)/signoff/bench_$$name -j 4 \
+	      > $(BUILD)/signoff/bench_$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(CONFIGS); do cat $(BUILD)/signoff/bench_$$(basename $$config .toml).log; done; \
 	exit $$status
 
 # Mutants and coverage on the latest release
@@ -107,10 +112,11 @@ final-checks:
 	echo "checks: release 1.0"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(LAYOUT_DIR) CHECK_TREE=. || status=1; \
 	echo "checks: release 1.1"; \
-	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_1_DIR) CHECK_TREE=$(ECO_1_1_DIR)/src SPARES=1 || status=1; \
+	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_1_DIR) CHECK_TREE=$(ECO_1_1_DIR)/src SPARES=1 \
+	  SPARE_FLAGS="--revision 0x0101" || status=1; \
 	echo "checks: release 1.2"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_2_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
-	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt" || status=1; \
+	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt --revision 0x0102" || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
 

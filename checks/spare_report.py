@@ -86,12 +86,21 @@ def main():
     parser.add_argument("--covered", type=float, default=75.0,
                         help="least share of a unit's registers within reach of a cluster, percent")
     parser.add_argument("--share", type=float, nargs=2, default=[0.8, 1.5], help="spare share of cells, percent")
+    parser.add_argument("--used", help="spares that a change wired in, one per line: name, cell, x, y, output net")
+    parser.add_argument("--revision", help="the ID revision that the tie cells must give, such as 0x0102")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
 
     cells, regions, nets = read_def(args.def_file)
     faults = []
     lines = []
+    used = {}
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                if line.strip():
+                    fields = line.split()
+                    used[fields[0]] = fields[4]
 
     logic = {name: cell for name, cell in cells.items()
              if not cell[0].startswith(("FILLER", "TAPCELL", "fakeregfile"))}
@@ -137,7 +146,18 @@ def main():
             pins_of[inst].append((pin, net))
             if pin in OUTPUT_PINS:
                 driver_of[net] = inst
+    for name in used:
+        if name not in spares:
+            faults.append(f"used spare {name} is not in the layout")
     for name in spares:
+        if name in used:
+            outputs = [net for pin, net in pins_of.get(name, []) if pin in OUTPUT_PINS]
+            if outputs != [used[name]] or len(nets.get(used[name], [])) < 2:
+                faults.append(f"used spare {name} drives {outputs or 'nothing'}, not {used[name]} with a load")
+            for pin, net in pins_of.get(name, []):
+                if pin not in OUTPUT_PINS and cells.get(driver_of.get(net, ""), ("",))[0].startswith("TIE"):
+                    faults.append(f"used spare {name} pin {pin} is still tied")
+            continue
         for pin, net in pins_of.get(name, []):
             if pin in OUTPUT_PINS:
                 if not name.endswith("_tie"):
@@ -148,6 +168,17 @@ def main():
             inputs = [pin for pin, net in pins_of.get(name, []) if pin not in OUTPUT_PINS]
             if not inputs:
                 faults.append(f"spare {name} has no tied input")
+
+    # Spares used by a change, and what remains
+    if args.used:
+        lines.append("")
+        lines.append(f"Spares used        {len(used)} of {len(spares)}")
+        lines.append(f"{'cluster':20s} {'used':>5s} {'left':>5s}  used cells")
+        for name in sorted(clusters):
+            members = clusters[name]
+            taken = sorted(cell_type(members[m][0]) for m in members if m in used)
+            lines.append(f"{name:20s} {len(taken):5d} {len(members) - len(taken):5d}  "
+                         + (", ".join(f"{c} {n}" for c, n in sorted(Counter(taken).items())) or "none"))
 
     # Nearest cluster to each unit
     lines.append("")
@@ -221,6 +252,8 @@ def main():
             faults.append(f"revision bit {bit}: its tie cells stand {distance:.1f} um apart")
     lines.append(f"Revision bits      ID[15:0] = 0x{value:04X} (major {value >> 8}, minor {value & 0xFF}) "
                  f"from the tie cells; the two cells of a bit at most {farthest:.2f} um apart")
+    if args.revision and value != int(args.revision, 16):
+        faults.append(f"the tie cells give revision 0x{value:04X}, not {args.revision}")
 
     lines.append("")
     for fault in faults:

@@ -8,12 +8,13 @@ import re
 import pya
 
 # Variables from the command line (-rd def=... -rd out=... -rd slots=...
-# -rd crowded=...)
+# -rd crowded=... -rd base=... -rd used=...)
 def_file = globals()["def"]
 out_file = globals()["out"]
 slot_file = globals().get("slots", "")
 crowded_file = globals().get("crowded", "")
 base_file = globals().get("base", "")
+used_file = globals().get("used", "")
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -49,6 +50,12 @@ if base_file:
     with open(base_file) as base:
         base_names = {line.strip().replace("\\", "") for line in base if line.strip()}
 
+# Spare cells that a metal change wired in
+used_names = set()
+if used_file:
+    with open(used_file) as used:
+        used_names = {line.split()[0] for line in used if line.strip()}
+
 # ----------------------------------------------------------------------------
 # Layout from the DEF
 # ----------------------------------------------------------------------------
@@ -68,6 +75,7 @@ styles = [
     ("added",   "#ff7f00", "#c05f00"),
     ("patched", "#00b050", "#006030"),
     ("spare",   "#7b2cbf", "#4a1080"),
+    ("used",    "#00a0e0", "#005f8a"),
 ]
 
 layout = pya.Layout()
@@ -77,6 +85,8 @@ layers = {kind: layout.layer(index + 1, 0) for index, (kind, _, _) in enumerate(
 
 
 def kind_of(name, master):
+    if used_file and name.startswith("spare_"):
+        return "used" if name in used_names else "spare"
     if base_names and name not in base_names and not master.startswith("FILLER"):
         if name.startswith("spare_"):
             return "spare"
@@ -128,8 +138,8 @@ with open(def_file) as source:
             name = words[1].replace("\\", "")
             kind = kind_of(name, words[2])
             # Cells of the change are drawn larger than they are, so that they show.
-            if kind in ("added", "patched", "spare"):
-                box = box.enlarged(250, 250)
+            if kind in ("added", "patched", "spare", "used"):
+                box = box.enlarged(600 if kind == "used" else 250, 600 if kind == "used" else 250)
             top.shapes(layers[kind]).insert(box)
         elif section == "PINS":
             shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
