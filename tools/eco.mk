@@ -46,7 +46,6 @@ endef
 define eco_synth
 	@echo "eco: synthesis of $(1)"
 	@$(MAKE) -C $(1) synth > $(2) 2>&1 || { tail -20 $(2); echo "eco: synthesis failed, see $(2)"; exit 1; }
-	@touch $(1)/build/synth/yuv_sampler.v
 endef
 
 $(ECO_1_1_DIR)/src/.patched: $(call eco_sum,eco/1.1/change.patch $(ECO_SOURCES))
@@ -62,6 +61,12 @@ $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v: $(ECO_1_1_DIR)/src/.patched
 
 $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v: $(ECO_1_2_DIR)/src/.patched
 	$(call eco_synth,$(ECO_1_2_DIR)/src,$(ECO_1_2_DIR)/synthesis.log)
+
+# The stages follow the content of each copy's netlist, not its date.
+ECO_1_1_NETLIST := $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v
+ECO_1_2_NETLIST := $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v
+$(call eco_sum,$(ECO_1_1_NETLIST)): $(ECO_1_1_NETLIST)
+$(call eco_sum,$(ECO_1_2_NETLIST)): $(ECO_1_2_NETLIST)
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_1_1_DIR)/src/.patched $(ECO_1_2_DIR)/src/.patched
@@ -114,8 +119,7 @@ ECO_1_1_PATCH := u_reg_block.rdata_q[0]/D u_reg_block.rdata_q[1]/D u_reg_block.r
                  u_reg_block.rresp_q[1]/D
 ECO_1_1_START := $(LAYOUT_DIR)/final.odb
 
-$(ECO_1_1_DIR)/cones.tcl: build/synth/yuv_sampler.v $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v \
-		$(call eco_sum,flow/eco_cones.py tools/eco.mk)
+$(ECO_1_1_DIR)/cones.tcl: build/synth/yuv_sampler.v $(call eco_sum,$(ECO_1_1_NETLIST) flow/eco_cones.py)
 	@mkdir -p $(ECO_1_1_DIR)/reports
 	python3 flow/eco_cones.py --old build/synth/yuv_sampler.v --new $(ECO_1_1_DIR)/src/build/synth/yuv_sampler.v \
 	    --liberty $(ECO_LIBERTY) --patch $(foreach point,$(ECO_1_1_PATCH),'$(point)') \
@@ -153,8 +157,8 @@ frozen-exceptions-1.1: $(ECO_1_1_DIR)/final.odb
 
 ECO_1_2_START := $(ECO_1_1_DIR)/final.odb
 
-$(ECO_1_2_DIR)/metal_patch.odb: $(ECO_1_2_START) $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v \
-		$(call eco_sum,eco/1.2/metal_patch.tcl eco/1.2/spares.tcl) $(eco_common)
+$(ECO_1_2_DIR)/metal_patch.odb: $(ECO_1_2_START) $(call eco_sum,eco/1.2/metal_patch.tcl eco/1.2/spares.tcl) \
+		$(eco_common)
 	$(call eco_stage,1.2,metal_patch,$(ECO_1_2_DIR),$(ECO_1_2_START))
 
 $(ECO_1_2_DIR)/final.odb: $(ECO_1_2_DIR)/metal_patch.odb $(call eco_sum,eco/1.2/metal_finish.tcl) $(eco_common)
@@ -180,7 +184,7 @@ $(ECO_1_2_DIR)/final.png: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/picture.p
 
 .PHONY: eco-1.1 eco-1.2 eco-final eco-clean
 eco-1.1: $(ECO_1_1_DIR)/final.gds
-eco-1.2: $(ECO_1_2_DIR)/final.gds
+eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_NETLIST)
 eco-final: eco-1.1 eco-1.2 $(ECO_1_2_DIR)/final.png
 
 eco-clean:
