@@ -14,7 +14,7 @@ LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_2
 
 .PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks \
-        level-checks signoff clean
+        level-checks release-defs signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -106,9 +106,15 @@ level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 	  SCAN_CHAINS=$(abspath $(CHECK_DIR)/scan_chains.txt)
 	$(MAKE) -C $(CHECK_TREE) xprop
 
+# The final DEFs of 1.0 and 1.1 built here against those of their release
+# runs (design commits ef225e4 and dfdad89)
+release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def
+	sha256sum -c checks/release_defs.sha256
+
 # Each release's own checks, and the views of the latest
 final-checks:
 	@status=0; \
+	$(MAKE) release-defs || status=1; \
 	echo "checks: release 1.0"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(LAYOUT_DIR) CHECK_TREE=. || status=1; \
 	echo "checks: release 1.1"; \

@@ -557,10 +557,12 @@ a bit has not exactly one tie cell driving the read logic.
 13 Engineering change of release 1.1
 ====================================
 
-Release 1.1 is made on the routed database of release 1.0, which ``make``
-builds again from the design commit of 1.0 (ef225e4) with ``git
-archive``, so a clone needs the history of main. Three stages follow the
-1.0 finish stage, each saving its database.
+Release 1.1 is made on the routed database of release 1.0, which the
+frozen sources of the checkout build. Its RTL, model and testbench change
+is ``eco/1.1/change.patch``, which the build applies to a copy of the
+sources under ``build/eco_1_1/src`` before synthesis of that copy. Three
+stages (``eco/1.1``) follow the 1.0 finish stage, each saving its
+database.
 
 .. table::
 
@@ -590,3 +592,86 @@ differ on the vectors, and the step fails if a cone that differs is not
 in the patch list. Fourteen patched cones keep their function in 1.1 and
 are patched because they now read a revision tie cell. The sign-off
 equivalence then proves the final netlist against the 1.1 synthesis.
+
+14 Metal change of release 1.2
+==============================
+
+Release 1.2 is made on the routed database of release 1.1 by metal
+alone: every cell of 1.1, fill included, stays the same cell in the same
+place, and the STATUS logic is built from spare cells of three clusters.
+The 1.2 patch (``eco/1.2/change.patch``) goes onto the copy of the 1.1
+sources. The synthesized 1.2 netlist is only the reference for the
+equivalence check, since no synthesized gate enters the layout.
+
+The spare cells below are used. Inputs are taken off their cluster's tie
+net and wired to the nets listed, and outputs drive new nets. The
+registers have only an inverted output, so each count, credit and enable
+bit is read as its QN net.
+
+.. table::
+
+   ==========================  =======  ==============================================  =================
+   Spare                       Cell     Inputs                                          Output
+   ==========================  =======  ==============================================  =================
+   spare_sequencer_west_06     NAND2x1  count_q[0] QN, count_q[1] QN                    idle_a
+   spare_sequencer_west_07     NAND2x1  count_q[2] QN, credit_count_q[0] QN             idle_b
+   spare_sequencer_west_09     NOR2x1   idle_a, idle_b                                  idle_c
+   spare_sequencer_west_08     NAND2x1  idle_c, credit_count_q[1] QN                    idle_d
+   spare_sequencer_west_10     NOR2x1   idle_d, credit_count_q[2] QN                    status_idle
+   spare_west_channel_06       NAND2x1  fill_valid_q QN, write_enable_q[0] QN           fill_a
+   spare_west_channel_07       NAND2x1  write_enable_q[2] QN, write_enable_q[6] QN      fill_b
+   spare_west_channel_09       NOR2x1   fill_a, fill_b                                  fill_c
+   spare_west_channel_05       BUFx4    fill_c                                          status_fill_idle
+   spare_register_block_06     NAND2x1  araddr[1:0] zero, not araddr[3]                 select_a
+   spare_register_block_07     NAND2x1  not araddr[2], araddr[4]                        select_b
+   spare_register_block_09     NOR2x1   select_a, select_b                              select_c
+   spare_register_block_10     NOR2x1   araddr[5], araddr[6]                            select_d
+   spare_register_block_08     NAND2x1  select_c, select_d                              select_e
+   spare_register_block_17     OAI22x1  araddr[7], not aresetn (x2)                     select_f
+   spare_register_block_00     INVx2    select_f                                        select_g
+   spare_register_block_11     NOR2x1   select_e, select_g                              status_select
+   spare_register_block_20     AO22x1   status_select, status_idle, old rdata[0] (x2)  rdata_q[0] D
+   spare_register_block_21     AO22x1   status_select, status_fill_idle,                rdata_q[1] D
+                                        old rdata[1] (x2)
+   spare_register_block_01     INVx2    old rresp[1]                                    response_n
+   spare_register_block_13     AOI21x1  status_select (x2), response_n                  rresp_q[1] D
+   ==========================  =======  ==============================================  =================
+
+The address terms come from nets that the 1.1 read logic already has
+(the input buffers of ``axi_araddr[7:4]``, the word-aligned decode, the
+inverted bits 2 and 3 and an inverted ``aresetn``), so status_select is
+the decode of 0x10 in eight gates. It holds ``aresetn`` because the read
+data register also loads at a register reset edge, where its data must be
+0. At 0x10 the old read data is 0 and the old response is SLVERR, so the
+AO22 adds the status bit and the AOI21 clears the response bit only there
+(the old response already holds ``aresetn``). In all 21 spare cells are
+used, 5 in sequencer_west, 4 in west_channel and 12 in register_block. Revision bits 0 and 1 move to their
+other tie cells (``u_low`` of bit 0, ``u_high`` of bit 1), so ID reads
+0x59530102.
+
+The change has two stages (``eco/1.2``), each saving its database.
+
+.. table::
+
+   ============  =====================================================================
+   Stage         Work
+   ============  =====================================================================
+   metal_patch   The connections above are made. Nets that lose a pin (the three tie
+                 nets, the three old read nets and the revision nets that the gates
+                 leave) lose their wires and are routed again on M2 to M4. Nets
+                 that only gain a pin keep their wires and are extended on M2 to
+                 M4. Every other net keeps its wires
+   metal_finish  Timing, rows, wiring and routing are checked, and the spare report
+                 lists the cells used; final.odb, final.def and final.v are written
+   ============  =====================================================================
+
+Timing repair may use only spare cells and wiring, on paths through the
+change. The sign-off ``frozen`` check starts from the 1.1 final DEF and
+keeps ports, pins, pin order, outline, the base layers and the clock tree,
+and the layers M6 to M9 and V5 to V8. The change alters M1 to M5 and V1 to
+V4, nine masks. New wires stay on M2 to M4, but M1 takes the landings of
+the new V1 vias at the spare pins, and the router branches five of the
+extended nets off their M5 wires with new V4 vias and reroutes the
+revision net of bit 0, whose old route had a short M5 jog. Limiting the
+change to M2 and M3 left M5 and V4 changed in the same way.
+

@@ -366,8 +366,9 @@ edge a itself does not see that fill.
 
 A core reset edge empties the probe queue, the pipeline, the output queue
 and the fill path, so both bits read 1 at a read accepted at any later edge
-until the next probe or fill is accepted, and also while ``rst_n`` is held
-low. A fill accepted at the edge just before a core reset edge is dropped
+until the next probe or fill is accepted. While ``rst_n`` is held low they
+read 1 from the second edge that samples it low, since a read accepted at
+the first reset edge still sees the state before it. A fill accepted at the edge just before a core reset edge is dropped
 and does not hold FILL_IDLE at 0 after it. A register reset changes
 neither bit. STATUS can be read at the first ``aclk`` edge after a register
 reset ends, as any register can. Before the first core reset after

@@ -14,11 +14,12 @@ def   = "build/eco_1_2/final.def"
 gds   = "build/eco_1_2/final.gds"
 
 # Every cell of 1.1 stays, fill included, so only metal and via layers
-# change, and none of the power mesh above M7.
+# change. The change routes on M2 to M4 and branches off wires up to M5, so
+# M6 and up and the vias above V4 keep their shapes.
 [frozen]
 start  = "build/eco_1_1/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "V8", "M9", "V7"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
 # ----------------------------------------------------------------------------
 # Targets of the change
