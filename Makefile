@@ -14,7 +14,7 @@ LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_2
 
 .PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks \
-        level-checks release-defs signoff clean
+        level-checks release-defs drc-windows signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -110,6 +110,12 @@ level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 # runs (design commits ef225e4 and dfdad89)
 release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def
 	sha256sum -c checks/release_defs.sha256
+
+# The layout deck's windows of the 1.2 sign-off draws that hold the cells
+# of the metal change; DRC_DIRS lists the drc folders of the draws
+DRC_DIRS ?= $(BUILD)/signoff/yuv_sampler-1.2/drc
+drc-windows: $(ECO_1_2_DIR)/final.odb
+	$(PYTHON_EXE) checks/drc_windows.py --drc $(DRC_DIRS) --cells $(ECO_1_2_DIR)/reports/changed_cells.txt
 
 # Each release's own checks, and the views of the latest
 final-checks:

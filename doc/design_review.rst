@@ -142,6 +142,45 @@ clean-clone run of release 1.1 (``runs/release_1_1.rst``).
          scan check, which counts scan flops only                             a scan flop nor a named spare
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.4 Release 1.2 change
+----------------------
+
+The job of release 1.2 (the frozen 1.0 sources with each change as a patch
+on a copy, the byte-for-byte proof of the 1.0 and 1.1 databases, the 1.2
+patch, the definitions of IDLE and FILL_IDLE at resets and in mid-traffic,
+the spare cells chosen, the frozen items and layers) was reviewed once
+before the first run of the metal change, from the requirements, the
+specification, the RTL diff and the gate list, against the 1.1 database.
+The findings are listed below. The working run is the first run of the
+1.2 stages and of ``make signoff`` on the working copy; the release run is
+the clean-clone run of release 1.2 (``runs/release_1_2.rst``).
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R28   The read data register also loads at a register reset      high      The select of 0x10 holds ``aresetn`` (an OAI22 and    Sign-off ``equiv`` and ``rtl`` on the 1.2 final
+         edge. With ``axi_araddr`` held at 0x10 and IDLE 1, the               an inverter of the register block cluster, 21         netlist; ``test=axireset`` reads STATUS last
+         planned AO22 loads 1 where the RTL loads 0, so                       spares in all)                                        before a register reset and checks the read
+         ``axi_rdata`` reads 1 after the reset                                                                                      data 0 after it, on the final netlist in
+                                                                                                                                    ``gatesim``
+   R29   ``runs/signoff.csv`` has rows only for ``yuv_sampler``,    medium    The release run records all three configurations      Sign-off ``record`` of each configuration in the
+         holding the 1.1 figures, so ``record`` fails for 1.1 and             with ``--record``, and the rows of ``yuv_sampler``    ``--release`` runs
+         1.2 and judges 1.0 against 1.1's cell area (1.2 % off)               hold the 1.0 figures again
+   R30   Interface 6.5 said both bits read 1 while ``rst_n`` is     low       The text says from the second edge that samples       ``test=corereset`` reads STATUS at the reset
+         held low, but a read accepted at the first reset edge                ``rst_n`` low                                         edge and the edge after it
+         sees the state before it (IDLE 0 with a probe in flight)
+   R31   The DEF digests of the proof were read from working        low       The 1.0 digest is that of the 1.0 release clone's     ``make release-defs`` in the release run;
+         builds, not from the release runs                                    build (ef225e4); the 1.1 digest is that of the        digests and their sources in
+                                                                              working run that the 1.1 record gives as equal to     ``runs/release_1_2.rst``
+                                                                              its release run's DEF byte for byte
+   R32   The stage kept the wires of nets that only gain a pin      low       Section 14 of the floorplan document says which       Sign-off ``frozen`` of 1.2 with M6 to M9 and V5
+         while the document said every touched net is routed                  nets lose their wires; the frozen layers are those    to V8 kept
+         again, and frozen layers M8, M9, V7 and V8 can never                 that the change was measured to leave alone
+         change, so they test nothing
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 
@@ -159,3 +198,11 @@ and hold repair placed 5,058 buffers in all, most of them on input ports.
 R8 is covered in ``test=regreset`` by a fill and a probe accepted at the
 register reset edge, at both phases of the 2:1 clocks, which must complete
 under the old layout. Both pass on the RTL as it stands.
+
+The finish stages of releases 1.0 and 1.1 (``flow/finish.tcl`` and
+``eco/1.1/finish.tcl``) call a wiring check of the place and route tool
+that OpenROAD lacks (``tools/README.rst`` names it), against the rule that
+the layout scripts keep to OpenROAD's commands. They are frozen with their releases and left
+as they are. The 1.2 stages do without it and rely on the router's own
+check (``detailed_route -check_only``).
+

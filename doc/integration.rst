@@ -16,10 +16,10 @@ inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
 
-This document describes release 1.1, an engineering change on the routed
-database of release 1.0 (Section 11). Every figure is from the release run
-of 1.1 (commit dfdad89, ``runs/release_1_1.rst``) unless another run is
-named. Figures that rest
+This document describes release 1.2, a change of metal alone on the
+routed database of release 1.1, which was itself an engineering change on
+release 1.0 (Sections 11 and 12). Every figure is from the release run of
+1.2 (``runs/release_1_2.rst``) unless another run is named. Figures that rest
 on the banks' typical-only timing view or on the 2.0 mW assumed for each
 bank are marked as estimates.
 
@@ -29,7 +29,7 @@ bank are marked as estimates.
 2.1 Files
 ---------
 
-Every view is written from the final layout database of release 1.1 by
+Every view is written from the final layout database of release 1.2 by
 ``make views`` into ``build/views``. The views that the top reads for
 placement, timing and constraints are also committed under ``views/``,
 each with a first comment line that names the target that made it, and
@@ -247,18 +247,18 @@ with these budgets, from the final database and the sign-off parasitics
    ================================  =======  ==========  ===========  ==========  =========
    Ports                             Clock    func (ps)   shift (ps)   Setup (ps)  Hold (ps)
    ================================  =======  ==========  ===========  ==========  =========
-   ``probe_*`` inputs                clk      360         2025         +147.4      +14.9
+   ``probe_*`` inputs                clk      360         2025         +146.3      +14.9
    ``probe_ready``                   clk      360         2025         +99.3       +40.9
    ``fill_*`` inputs                 clk      440         2475         +39.8       +21.1
    ``fill_ready``                    clk      440         2475         +81.6       +22.1
    ``sample_ready``                  clk      400         2250         +158.0      +20.5
-   ``sample_*`` outputs              clk      400         2250         +84.8       +38.7
+   ``sample_*`` outputs              clk      400         2250         +84.7       +38.8
    ``rst_n``                         clk      200         1125         +81.6       +22.1
    ``scan_in``                       clk      400         2250         +293.8      +20.9
-   ``scan_out``                      clk      400         2250         +99.9       +46.3
-   ``axi_*`` inputs                  aclk     800         2250         +563.1      +16.1
-   ``axi_*`` outputs                 aclk     800         2250         +22.8       +13.1
-   ``aresetn``                       aclk     800         2250         +22.8       +13.1
+   ``scan_out``                      clk      400         2250         +99.6       +46.3
+   ``axi_*`` inputs                  aclk     800         2250         +499.8      +16.1
+   ``axi_*`` outputs                 aclk     800         2250         +22.7       +13.1
+   ``aresetn``                       aclk     800         2250         +22.7       +13.1
    ================================  =======  ==========  ===========  ==========  =========
 
 ``scan_en`` is held low in the functional mode and has no functional path.
@@ -381,4 +381,43 @@ against the 1.0 database. The changes that the top sees are listed below.
 The other port slacks moved by 1.5 ps or less. The views of Section 2 are
 written from the 1.1 database, and a top built on the 1.0 views must take
 the 1.1 Liberty views for the new ID read paths.
+
+12 Changes from release 1.1
+===========================
+
+Release 1.2 was made on the routed database of release 1.1 by metal alone.
+Every cell of 1.1, fill included, is the same cell in the same place, and
+the ports, pins, pin order, outline and clock tree are unchanged, as the
+sign-off run checks against the 1.1 database. The changes that the top
+sees are listed below.
+
+.. table::
+
+   ======================  ======================  ======================  ==============================================
+   Item                    Release 1.1             Release 1.2             Note
+   ======================  ======================  ======================  ==============================================
+   Register map            0x00 to 0x0C            STATUS at 0x10 added    [0] IDLE, [1] FILL_IDLE, read only (YUV
+                                                                           Sampler Ports and Registers, Sections 6.1
+                                                                           and 6.5); a write returns SLVERR
+   Read of 0x10            SLVERR, data 0          OKAY, STATUS            every other offset as before
+   ID                      0x59530101              0x59530102              two revision bits moved to their other tie
+                                                                           cells
+   Cells                   24,912 placed           unchanged               21 of the 297 spare cells wired in (YUV
+                                                                           Sampler Floorplan, Section 14)
+   Masks changed           all                     M1 to M5, V1 to V4      M6 to M9 and V5 to V8 unchanged
+   ``axi_*`` input setup   +563.1 ps               +499.8 ps               the read address feeds the STATUS decode
+   ``probe_*`` input       +147.4 ps               +146.3 ps               the probe count drives the IDLE gates too
+   setup
+   Setup slack at SS       +39.9 ps                +39.9 ps                ``fill_plane`` to the fill layout register
+   Hold slack at FF        +7.9 ps                 +7.9 ps                 output queue scan connection
+   Power at TT             69.0 mW                 68.8 mW                 workload test, now with STATUS reads
+   ======================  ======================  ======================  ==============================================
+
+The other port slacks moved by 0.3 ps or less. The views of Section 2 are
+written from the 1.2 database, and a top built on the 1.1 views must take
+the 1.2 Liberty views for the new STATUS read paths. The chip's power
+manager reads STATUS over the register port, whose clock is the core
+clock divided by two, so IDLE may be read as 1 one ``aclk`` cycle after
+the last sample at the earliest (Section 6.5 of the interface document
+gives the exact edges).
 

@@ -59,6 +59,22 @@ The damage and what each check printed are listed below.
    testbench ID checks          in a copy of the repository, ``ID_MINOR`` set    all 12 runs fail on a read of 0x59530102 where
                                 to 2; in another, a write to 0x0C answered       0x59530101 is expected; the second fails on the
                                 OKAY                                             write answered OKAY where SLVERR is expected
+   testbench STATUS checks      in copies of the 1.2 sources: ``ID_MINOR`` 1;    all 12 runs fail (a); latency, regreset, axireset
+   (1.2)                        IDLE from the probe queue alone; FILL_IDLE from  and bothreset fail (b), the first ``STATUS read
+                                the fill register alone; the two bits swapped;   00000003 ... while a sample waits with
+                                a write to 0x10 answered OKAY                    sample_ready low``; workload, latency, regreset
+                                                                                 and bothreset fail (c); seven runs fail (d);
+                                                                                 vectors, backpressure, layout and axireset fail
+                                                                                 (e) on ``axi_bresp 00, expected 10``
+   spare report (1.2 working    a used-spare list with an unwired spare of the   ``used spare ... drives nothing`` and every
+   run)                         east channel and only 3 of the 21 wired ones     unlisted wired spare reported as driving a net,
+                                                                                 ``Spare check failed``, exit 1
+   spare report revision (1.2   the 1.1 final DEF read with ``--revision         ``the tie cells give revision 0x0101, not
+   working run)                 0x0102``                                         0x0102``, exit 1
+   release DEF digests          the 1.0 digest changed in one character in a     ``build/flow/final.def: FAILED``, exit 1
+                                copy of ``checks/release_defs.sha256``
+   layout deck windows          a cell list with one cell at (0.1, 0.1), outside ``not checked: fake_cell``, exit 1
+                                the rows
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

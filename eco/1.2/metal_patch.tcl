@@ -154,7 +154,14 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-set used_file [open $report_dir/spares_used.txt w]
+set used_file    [open $report_dir/spares_used.txt w]
+set changed_file [open $report_dir/changed_cells.txt w]
+
+proc changed {inst} {
+    lassign [$inst getLocation] x y
+    puts $::changed_file [format "%s %s %.3f %.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
+        [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
 
 proc touch {net} {
     dict set ::touched [$net getName] 1
@@ -200,10 +207,12 @@ foreach {name cell inputs output} $status_gates {
     lassign [$spare getLocation] x y
     puts $used_file [format "%s %s %.3f %.3f %s" $name $master [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}] $output]
+    changed $spare
 }
 close $used_file
 
 foreach {register net_name} $moved_data_pins {
+    changed [register_inst $register]
     set term [[register_inst $register] findITerm D]
     touch [$term getNet]
     $term disconnect
@@ -216,8 +225,10 @@ foreach {register net_name} $moved_data_pins {
 
 foreach {bit driver} $revision_bits {
     set other [expr {$driver eq "u_low" ? "u_high" : "u_low"}]
-    set from  [output_net [$block findInst "u_reg_block.g_revision\\\[$bit\\\].u_tie.$other"]]
-    set to    [output_net [$block findInst "u_reg_block.g_revision\\\[$bit\\\].u_tie.$driver"]]
+    set from_tie [$block findInst "u_reg_block.g_revision\\\[$bit\\\].u_tie.$other"]
+    set to_tie   [$block findInst "u_reg_block.g_revision\\\[$bit\\\].u_tie.$driver"]
+    set from     [output_net $from_tie]
+    set to       [output_net $to_tie]
     if {$from eq "NULL" || $to eq "NULL"} {
         error "revision bit $bit has no tie nets"
     }
@@ -232,12 +243,16 @@ foreach {bit driver} $revision_bits {
     if {$moved == 0} {
         error "revision bit $bit already reads $driver"
     }
+    changed $from_tie
+    changed $to_tie
     foreach net [list $from $to] {
         $net setDoNotTouch 0
         touch $net
     }
     puts [format "Revision bit %d   %d gate input(s) moved to %s" $bit $moved $driver]
 }
+
+close $changed_file
 
 # ----------------------------------------------------------------------------
 # Route
