@@ -431,7 +431,7 @@ index afd2e83..acf6861 100644
  
    // ==========================================================================
 diff --git a/tb/yuv_sampler_tb.sv b/tb/yuv_sampler_tb.sv
-index 86d1875..62eb37d 100644
+index 86d1875..03c16fb 100644
 --- a/tb/yuv_sampler_tb.sv
 +++ b/tb/yuv_sampler_tb.sv
 @@ -616,6 +616,7 @@ module yuv_sampler_tb;
@@ -886,7 +886,13 @@ index 86d1875..62eb37d 100644
            pulse_register_reset(reset_edge, phase);
            if (offset % 2) read_queue.push_back('{CHROMA_LAYOUT_OFFSET, 0});
            else write_queue.push_back('{CHROMA_LAYOUT_OFFSET, layout_value(32, 5, 3), 4'hF, 0, 0});
-@@ -1893,14 +2162,16 @@ module yuv_sampler_tb;
+@@ -1889,18 +2158,27 @@ module yuv_sampler_tb;
+       for (int variant = 0; variant < 4; variant++) begin
+         bit [31:0] layout;
+         longint    limit;
++        bit [31:0] status_data;
++        bit [1:0]  status_response;
+         layout = layout_value(random.range(1, 63), 6, random.range(0, 9));
          set_layouts(layout, layout_value(64, 6, 2));
          set_control(ALL_ENABLES);
          case (variant)
@@ -897,7 +903,13 @@ index 86d1875..62eb37d 100644
 +            expect_write(STATUS_OFFSET, 32'h0000_0000, 4'hF, RESP_SLVERR);
              expect_read(8'h0D, 32'h0, RESP_SLVERR);
            end
-           1: expect_read(LUMA_LAYOUT_OFFSET, layout, RESP_OKAY);
+-          1: expect_read(LUMA_LAYOUT_OFFSET, layout, RESP_OKAY);
++          // The read address stays at STATUS through the reset, whose
++          // read data must still be 0
++          1: begin
++            expect_read(LUMA_LAYOUT_OFFSET, layout, RESP_OKAY);
++            read_register(STATUS_OFFSET, status_data, status_response);
++          end
            default: begin
 -            write_queue.push_back('{8'h10, 32'hFFFF_FFFF, 4'hF, 0, 40});
 +            write_queue.push_back('{variant == 2 ? STATUS_OFFSET : 8'h14, 32'hFFFF_FFFF, 4'hF, 0,
@@ -905,7 +917,7 @@ index 86d1875..62eb37d 100644
              read_queue.push_back('{variant == 2 ? 8'h40 : LUMA_LAYOUT_OFFSET, 40});
              limit = edge_count + 40;
              while (!(axi_bvalid && axi_rvalid) && edge_count < limit) cycle_start();
-@@ -1950,6 +2221,7 @@ module yuv_sampler_tb;
+@@ -1950,6 +2228,7 @@ module yuv_sampler_tb;
      wait_cycles(2);
      start_checking();
      expect_id();
@@ -913,7 +925,7 @@ index 86d1875..62eb37d 100644
      initialize_buffer(layout_value(0, 6, 2), layout_value(64, 6, 7), ALL_ENABLES);
  
      // Resets together at several offsets, with traffic in flight
-@@ -1962,7 +2234,21 @@ module yuv_sampler_tb;
+@@ -1962,7 +2241,21 @@ module yuv_sampler_tb;
        read_queue.push_back('{CHROMA_LAYOUT_OFFSET, 1});
        align_to_aclk();
        register_edge = edge_count + 6;
@@ -936,7 +948,7 @@ index 86d1875..62eb37d 100644
        wait_cycles(8);
        expect_id();
        expect_read(CONTROL_OFFSET, CONTROL_RESET, RESP_OKAY);
-@@ -2176,7 +2462,7 @@ module yuv_sampler_tb;
+@@ -2176,7 +2469,7 @@ module yuv_sampler_tb;
                                  random.chance(85) ? ALL_ENABLES : 32'(random.next()) | 32'h3,
                                  4'hF, random.range(-2, 2), random.range(0, 2)});
        end else if (action < 60) begin
