@@ -46,18 +46,9 @@ eqcheck: build/eqcheck/ref.v build/eqcheck/job.yaml $(EQCHECK_NETLIST)
 equivalence: $(LAYOUT_DIR)/place.v
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_DIR)/place.v
 
-# The 1.2 final netlist against the 1.2 RTL of its patched copy. The hints
-# are those of the 1.0 synthesis, whose logic the metal change keeps.
-EQCHECK_1_2_DIR := build/eqcheck_1_2
-
+# The 1.2 final netlist against the 1.2 RTL of its patched copy, with the
+# copy's own synthesis hints. In the 1.2 release this ended INCONCLUSIVE
+# after its budget of 3600 s (runs/release_1_2.rst, Section 5).
 .PHONY: equivalence-1.2
-equivalence-1.2: $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v build/synth/yuv_sampler.v
-	$(MAKE) -C $(ECO_1_2_DIR)/src build/eqcheck/ref.v build/eqcheck/job.yaml
-	rm -rf $(EQCHECK_1_2_DIR)
-	mkdir -p $(EQCHECK_1_2_DIR)/eqcheck $(EQCHECK_1_2_DIR)/synth
-	cp $(ECO_1_2_DIR)/src/build/eqcheck/ref.v $(ECO_1_2_DIR)/src/build/eqcheck/ref.v.boxes \
-	    $(ECO_1_2_DIR)/src/build/eqcheck/job.yaml $(EQCHECK_1_2_DIR)/eqcheck/
-	cp -r build/synth/stages $(EQCHECK_1_2_DIR)/synth/
-	$(EQCHECK_DROP_SCAN) $(ECO_1_2_DIR)/final.v > $(EQCHECK_1_2_DIR)/eqcheck/netlist.v
-	cd $(realpath $(EQCHECK_1_2_DIR)) && eqcheck --config eqcheck/job.yaml
-
+equivalence-1.2: $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/src/build/synth/yuv_sampler.v
+	$(MAKE) -C $(ECO_1_2_DIR)/src eqcheck EQCHECK_NETLIST=$(abspath $(ECO_1_2_DIR)/final.v)
