@@ -14,7 +14,7 @@ LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_2
 
 .PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks \
-        level-checks release-defs drc-windows signoff clean
+        level-checks release-defs cones-1.2 drc-windows signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -117,10 +117,25 @@ DRC_DIRS ?= $(BUILD)/signoff/yuv_sampler-1.2/drc
 drc-windows: $(ECO_1_2_DIR)/final.odb
 	$(PYTHON_EXE) checks/drc_windows.py --drc $(DRC_DIRS) --cells $(ECO_1_2_DIR)/reports/changed_cells.txt
 
+# The 1.2 final netlist against the 1.1 one, cone by cone: only the three
+# read registers that the metal change patched may differ, in function or
+# in form. With the 1.1 equivalence proof this covers the registers that
+# the 1.2 equivalence check leaves undecided.
+CONES_1_2 := $(ECO_1_2_DIR)/reports/final_cones
+cones-1.2: $(ECO_1_1_DIR)/final.v $(ECO_1_2_DIR)/final.v
+	python3 flow/eco_cones.py --old $(ECO_1_1_DIR)/final.v --new $(ECO_1_2_DIR)/final.v --liberty $(ECO_LIBERTY) \
+	  --patch 'u_reg_block.rdata_q[0]/D' 'u_reg_block.rdata_q[1]/D' 'u_reg_block.rresp_q[1]/D' \
+	  --keep 'u_reg_block.g_revision*' --tcl $(CONES_1_2).tcl --report $(CONES_1_2).rpt > $(CONES_1_2).txt \
+	  || { cat $(CONES_1_2).txt; exit 1; }
+	@cat $(CONES_1_2).txt
+	@grep -q '^Changed in form only *0,' $(CONES_1_2).txt \
+	  || { echo "cones: endpoints outside the patch changed in form"; exit 1; }
+
 # Each release's own checks, and the views of the latest
 final-checks:
 	@status=0; \
 	$(MAKE) release-defs || status=1; \
+	$(MAKE) cones-1.2 || status=1; \
 	echo "checks: release 1.0"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(LAYOUT_DIR) CHECK_TREE=. || status=1; \
 	echo "checks: release 1.1"; \

@@ -42,6 +42,18 @@ folder.
    release-1.1          dfdad89   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_1.rst``
    drc-draws-1.1        dfdad89   sign-off    n/a     n/a        n/a       n/a       0      6,548       ``release_1_1.rst``
    ci-1.1               2b5c742   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
+   restructure-1.0-1.1  (none)    ECO finish  n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   metal-1.2-first      (none)    metal       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   metal-1.2-second     (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   metal-1.2-third      (none)    metal       +24.3   0          -16.7     0         0      6,548       ``release_1_2.rst``
+   metal-1.2-fourth     (none)    metal       +12.8   0          +8.6      0         0      6,548       ``release_1_2.rst``
+   metal-1.2-working    (none)    metal       +19.1   0          +8.6      0         0      6,548       ``release_1_2.rst``
+   metal-1.2-m2m3       (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   frozen-layers-trials (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
+   signoff-1.2-working  3c12bde   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   equiv-1.2-patience   3c12bde   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   eqcheck-1.2          bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   release-1.2          f07cff1   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -87,4 +99,9 @@ change in the working copy, after the review fixes but before the views
 read-back learnt to count open spare outputs, and gave SIGNOFF PASS. The
 release-1.1 run rebuilt release 1.0 from its commit and the change on it
 from a clean clone, gave SIGNOFF PASS with ``frozen``, ``rebuilt`` and
-``lock`` passing, and recorded ``signoff.csv``.
+``lock`` passing, and recorded ``signoff.csv``. The 1.2 runs are described
+in ``release_1_2.rst``, Section 8; the slack of the metal runs is the
+flow's own at the end of the finish stage, on the flow's extraction (the
+third read the fast corner without parasitics, which gave its hold miss).
+The release-1.2 run built all three releases from a clean clone and
+recorded ``signoff.csv`` for each configuration.

@@ -1,15 +1,47 @@
 name,figure,value
 yuv_sampler,bench_probe_interval_cycles,6
 yuv_sampler,bench_probe_latency_cycles,19
-yuv_sampler,cell_area_um2,3738.57
+yuv_sampler,cell_area_um2,3694.44
 yuv_sampler,core_area_um2,11064.9
 yuv_sampler,die_area_um2,12017.7
 yuv_sampler,excepted_endpoints,0
 yuv_sampler,exceptions,2
-yuv_sampler,hold_slack_ns,0.007923
+yuv_sampler,hold_slack_ns,0.007931
 yuv_sampler,period_ns,0.8889
-yuv_sampler,power_mw,68.9878
-yuv_sampler,setup_slack_ns,0.039867
-yuv_sampler,synth_cells,19638
-yuv_sampler,timed_endpoints,19296
-yuv_sampler,wire_length_um,202385
+yuv_sampler,power_mw,69.0198
+yuv_sampler,setup_slack_ns,0.039852
+yuv_sampler,synth_cells,19481
+yuv_sampler,timed_endpoints,19284
+yuv_sampler,wire_length_um,201682
+yuv_sampler-1.1,bench_id_revision,257
+yuv_sampler-1.1,bench_probe_interval_cycles,6
+yuv_sampler-1.1,bench_probe_latency_cycles,19
+yuv_sampler-1.1,cell_area_um2,3738.57
+yuv_sampler-1.1,core_area_um2,11064.9
+yuv_sampler-1.1,die_area_um2,12017.7
+yuv_sampler-1.1,excepted_endpoints,0
+yuv_sampler-1.1,exceptions,2
+yuv_sampler-1.1,hold_slack_ns,0.007923
+yuv_sampler-1.1,period_ns,0.8889
+yuv_sampler-1.1,power_mw,68.9878
+yuv_sampler-1.1,setup_slack_ns,0.039867
+yuv_sampler-1.1,synth_cells,19638
+yuv_sampler-1.1,timed_endpoints,19296
+yuv_sampler-1.1,wire_length_um,202385
+yuv_sampler-1.2,bench_id_revision,258
+yuv_sampler-1.2,bench_probe_interval_cycles,6
+yuv_sampler-1.2,bench_probe_latency_cycles,19
+yuv_sampler-1.2,bench_status_fill_idle_edges,3
+yuv_sampler-1.2,bench_status_idle_edges,2
+yuv_sampler-1.2,cell_area_um2,3738.57
+yuv_sampler-1.2,core_area_um2,11064.9
+yuv_sampler-1.2,die_area_um2,12017.7
+yuv_sampler-1.2,excepted_endpoints,0
+yuv_sampler-1.2,exceptions,2
+yuv_sampler-1.2,hold_slack_ns,0.007923
+yuv_sampler-1.2,period_ns,0.8889
+yuv_sampler-1.2,power_mw,68.8333
+yuv_sampler-1.2,setup_slack_ns,0.039864
+yuv_sampler-1.2,synth_cells,19665
+yuv_sampler-1.2,timed_endpoints,19296
+yuv_sampler-1.2,wire_length_um,202772
