@@ -268,6 +268,10 @@ dark blue.
 8 Working runs
 ==============
 
+A ``.ci/run`` with an empty home folder passed on a clean clone of the
+restructured tree before the metal change (4 minutes 14 seconds, run
+ci-1.2-first in the run table, at commit 844e1ac) and on a
+clean clone of the final main, 9a64329 (2 minutes 31 seconds, run ci-1.2).
 The working runs of the change, in the working copy, are listed below.
 
 .. table::

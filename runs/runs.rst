@@ -54,6 +54,9 @@ folder.
    equiv-1.2-patience   3c12bde   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    eqcheck-1.2          bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    release-1.2          f07cff1   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   cones-1.2-release    f07cff1   own check   n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
+   ci-1.2-first         844e1ac   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   ci-1.2               9a64329   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -104,4 +107,7 @@ in ``release_1_2.rst``, Section 8; the slack of the metal runs is the
 flow's own at the end of the finish stage, on the flow's extraction (the
 third read the fast corner without parasitics, which gave its hold miss).
 The release-1.2 run built all three releases from a clean clone and
-recorded ``signoff.csv`` for each configuration.
+recorded ``signoff.csv`` for each configuration. The cones-1.2-release run
+was the cone comparison of the 1.1 and 1.2 final netlists on the release
+build, run by hand. The ci-1.2 runs were ``.ci/run`` with an empty home
+folder on clean clones, both green.
