@@ -75,6 +75,9 @@ The damage and what each check printed are listed below.
                                 copy of ``checks/release_defs.sha256``
    layout deck windows          a cell list with one cell at (0.1, 0.1), outside ``not checked: fake_cell``, exit 1
                                 the rows
+   functional netlist (1.2,     the list of changed endpoints without            ``endpoint u_reg_block.rresp_q[1]/D changed its
+   second release)              ``rresp_q[1]``                                   function but is not patched``, ``1 fault; no
+                                                                                 netlist written``, exit 1
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

@@ -8,8 +8,13 @@ design  = "eco/1.2/design.json"
 
 # The 1.2 sources are the 1.1 copy with eco/1.2/change.patch, made by make
 # eco-sources. The layout is the metal change on the routed 1.1 database.
+# The synthesized netlist is the logic that layout carries: the 1.0
+# synthesis with the cones of every endpoint whose function changed since
+# 1.0 taken from the 1.2 synthesis (flow/eco_netlist.py, made by make
+# eco-1.2). The RTL check proves it against the 1.2 RTL; the final netlist
+# is compared with it.
 [files]
-synth = "build/eco_1_2/src/build/synth/yuv_sampler.v"
+synth = "build/eco_1_2/functional.v"
 def   = "build/eco_1_2/final.def"
 gds   = "build/eco_1_2/final.gds"
 
