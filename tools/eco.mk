@@ -168,6 +168,21 @@ $(ECO_1_2_DIR)/final.odb: $(ECO_1_2_DIR)/metal_patch.odb $(call eco_sum,eco/1.2/
 $(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/floorplan.def $(ECO_1_2_DIR)/scan_chains.txt \
 	$(ECO_1_2_DIR)/slice_slots.txt: $(ECO_1_2_DIR)/final.odb ;
 
+# The logic that the 1.2 layout carries, as the netlist that sign-off
+# compares the final netlist with: the 1.0 synthesis, in whose form the
+# layout still is, with the cones of the endpoints whose function changed
+# since 1.0 taken from the 1.2 synthesis. Those are the endpoints that 1.1
+# patched (the three of 1.2 are among them); the script fails if any other
+# endpoint changed its function.
+ECO_1_2_CHANGED := $(ECO_1_1_PATCH)
+
+$(ECO_1_2_DIR)/functional.v: build/synth/yuv_sampler.v \
+		$(call eco_sum,$(ECO_1_2_NETLIST) flow/eco_netlist.py flow/eco_cones.py)
+	@mkdir -p $(ECO_1_2_DIR)/reports
+	python3 flow/eco_netlist.py --old build/synth/yuv_sampler.v --new $(ECO_1_2_NETLIST) \
+	    --liberty $(ECO_LIBERTY) --patch $(foreach point,$(ECO_1_2_CHANGED),'$(point)') \
+	    --keep 'u_reg_block.g_revision*' --prefix eco12_ --out $@ --report $(ECO_1_2_DIR)/reports/functional.rpt
+
 $(ECO_1_2_DIR)/final.gds: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
 	$(call eco_gds,$(ECO_1_2_DIR))
 
@@ -184,7 +199,7 @@ $(ECO_1_2_DIR)/final.png: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/picture.p
 
 .PHONY: eco-1.1 eco-1.2 eco-final eco-clean
 eco-1.1: $(ECO_1_1_DIR)/final.gds
-eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_NETLIST)
+eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_NETLIST) $(ECO_1_2_DIR)/functional.v
 eco-final: eco-1.1 eco-1.2 $(ECO_1_2_DIR)/final.png
 
 eco-clean:
