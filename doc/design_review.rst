@@ -195,7 +195,7 @@ whose ``equiv`` left four registers undecided, and from reading why.
    R33   The 1.2 configuration compared the final netlist with      medium    The synthesized netlist of 1.2 is the change's        Sign-off ``rtl`` (the functional netlist
          the fresh synthesis of the 1.2 copy, which is not the                functional netlist (``flow/eco_netlist.py``): the     against the 1.2 RTL) and ``equiv`` (the final
          logic that the layout carries: 2,496 of 4,652 endpoints              1.0 synthesis with the cones of the 25 endpoints      netlist against it) in the second 1.2 release
-         differ in form from the 1.0 synthesis, and ``equiv``                 whose function changed since 1.0 taken from the 1.2   run (``runs/release_1_2.rst``, Section 7); the
+         differ in form from the 1.0 synthesis, and ``equiv``                 whose function changed since 1.0 taken from the 1.2   run (``runs/release_1_2.rst``, Section 4); the
          left four row filter bits undecided, in the release run              synthesis. The script fails when any other endpoint   script seen to fail with ``rresp_q[1]`` left
          and again with the command's version 1.6d                            changed its function                                  out of the list
    ====  =========================================================  ========  ====================================================  =================================================

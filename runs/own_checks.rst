@@ -73,8 +73,8 @@ The damage and what each check printed are listed below.
    working run)                 0x0102``                                         0x0102``, exit 1
    release DEF digests          the 1.0 digest changed in one character in a     ``build/flow/final.def: FAILED``, exit 1
                                 copy of ``checks/release_defs.sha256``
-   layout deck windows          a cell list with one cell at (0.1, 0.1), outside ``not checked: fake_cell``, exit 1
-                                the rows
+   layout deck windows          a cell list with one cell at (0.1, 0.1),         ``not checked: fake_cell``, exit 1
+                                outside the rows
    functional netlist (1.2,     the list of changed endpoints without            ``endpoint u_reg_block.rresp_q[1]/D changed its
    second release)              ``rresp_q[1]``                                   function but is not patched``, ``1 fault; no
                                                                                  netlist written``, exit 1

@@ -13,51 +13,55 @@ folder.
 
 .. table::
 
-   ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
-   Run                  Commit    Stage       WNS     TNS        Hold      Overflow  DRC    Area        Record
-                                              (ps)    (ps)       (ps)      (edges)          (um2)
-   ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
-   trial-placement      (none)    placement   -386.3  -45,700    not run   0         n/a    6,699       ``trial_placement.rst``
-   timed-placement      def2ae9   placement   +39.7   0          not run   0         n/a    6,297       ``trial_placement.rst``
-   ir-first-placement   def2ae9   placement   n/a     n/a        n/a       n/a       n/a    6,297       ``ir_first_placement.rst``
-   first-route          (none)    route       +32.2   0          +2.0      0         12     6,670       ``first_full_pass.rst``
-   first-signoff        700de7b   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
-   whole-signoff        885ce08   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
-   hold-margin          827ff54   sign-off    +50.3   0          +6.3      0         0      6,748       ``hold_margin.rst``
-   arrangement-tiers    (none)    route       +9.8    0          +5.5      0         0      6,772       ``bank_arrangements.rst``
-   arrangement-split    (none)    route       +12.3   0          +4.8      0         0      6,782       ``bank_arrangements.rst``
-   arrangement-row      (none)    route       +7.3    0          +1.8      0         0      6,756       ``bank_arrangements.rst``
-   datapath-free        (none)    ECO         +16.3   0          +11.4     0         0      6,499       ``outline_52.rst``
-   regions-registers    (none)    route       -10.7   n/a        +6.3      0         n/a    6,445       ``outline_52.rst``
-   outline-52           e4aa164   sign-off    +41.0   0          +10.8     0         0      6,493       ``outline_52.rst``
-   release-attempt      8527805   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
-   mesh-ir-trial        (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
-   release-1.0          ef225e4   sign-off    +39.9   0          +7.9      0         0      6,503       ``release_1_0.rst``
-   eco-1.1-first        (none)    ECO patch   n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
-   eco-1.1-views-mixup  (none)    route       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
-   frozen-fillers       (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_1.rst``
-   eco-1.1-repeat       (none)    ECO finish  +19.1   0          +8.6      0         0      6,548       ``release_1_1.rst``
-   eco-1.1-working      (none)    sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_1.rst``
-   checks-1.1-working   (none)    own checks  n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_1.rst``
-   release-1.1          dfdad89   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_1.rst``
-   drc-draws-1.1        dfdad89   sign-off    n/a     n/a        n/a       n/a       0      6,548       ``release_1_1.rst``
-   ci-1.1               2b5c742   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
-   restructure-1.0-1.1  (none)    ECO finish  n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
-   metal-1.2-first      (none)    metal       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   metal-1.2-second     (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
-   metal-1.2-third      (none)    metal       +24.3   0          -16.7     0         0      6,548       ``release_1_2.rst``
-   metal-1.2-fourth     (none)    metal       +12.8   0          +8.6      0         0      6,548       ``release_1_2.rst``
-   metal-1.2-working    (none)    metal       +19.1   0          +8.6      0         0      6,548       ``release_1_2.rst``
-   metal-1.2-m2m3       (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
-   frozen-layers-trials (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
-   signoff-1.2-working  3c12bde   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
-   equiv-1.2-patience   3c12bde   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   eqcheck-1.2          bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   release-1.2          f07cff1   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
-   cones-1.2-release    f07cff1   own check   n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
-   ci-1.2-first         844e1ac   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   ci-1.2               9a64329   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   ===================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
+   =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
+   Run                    Commit    Stage       WNS     TNS        Hold      Overflow  DRC    Area        Record
+                                                (ps)    (ps)       (ps)      (edges)          (um2)
+   =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
+   trial-placement        (none)    placement   -386.3  -45,700    not run   0         n/a    6,699       ``trial_placement.rst``
+   timed-placement        def2ae9   placement   +39.7   0          not run   0         n/a    6,297       ``trial_placement.rst``
+   ir-first-placement     def2ae9   placement   n/a     n/a        n/a       n/a       n/a    6,297       ``ir_first_placement.rst``
+   first-route            (none)    route       +32.2   0          +2.0      0         12     6,670       ``first_full_pass.rst``
+   first-signoff          700de7b   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
+   whole-signoff          885ce08   sign-off    +56.6   0          +4.8      0         0      6,670       ``first_full_pass.rst``
+   hold-margin            827ff54   sign-off    +50.3   0          +6.3      0         0      6,748       ``hold_margin.rst``
+   arrangement-tiers      (none)    route       +9.8    0          +5.5      0         0      6,772       ``bank_arrangements.rst``
+   arrangement-split      (none)    route       +12.3   0          +4.8      0         0      6,782       ``bank_arrangements.rst``
+   arrangement-row        (none)    route       +7.3    0          +1.8      0         0      6,756       ``bank_arrangements.rst``
+   datapath-free          (none)    ECO         +16.3   0          +11.4     0         0      6,499       ``outline_52.rst``
+   regions-registers      (none)    route       -10.7   n/a        +6.3      0         n/a    6,445       ``outline_52.rst``
+   outline-52             e4aa164   sign-off    +41.0   0          +10.8     0         0      6,493       ``outline_52.rst``
+   release-attempt        8527805   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
+   mesh-ir-trial          (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_0.rst``
+   release-1.0            ef225e4   sign-off    +39.9   0          +7.9      0         0      6,503       ``release_1_0.rst``
+   eco-1.1-first          (none)    ECO patch   n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
+   eco-1.1-views-mixup    (none)    route       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
+   frozen-fillers         (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_1.rst``
+   eco-1.1-repeat         (none)    ECO finish  +19.1   0          +8.6      0         0      6,548       ``release_1_1.rst``
+   eco-1.1-working        (none)    sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_1.rst``
+   checks-1.1-working     (none)    own checks  n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_1.rst``
+   release-1.1            dfdad89   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_1.rst``
+   drc-draws-1.1          dfdad89   sign-off    n/a     n/a        n/a       n/a       0      6,548       ``release_1_1.rst``
+   ci-1.1                 2b5c742   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_1.rst``
+   restructure-1.0-1.1    (none)    ECO finish  n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   metal-1.2-first        (none)    metal       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   metal-1.2-second       (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   metal-1.2-third        (none)    metal       +24.3   0          -16.7     0         0      6,548       ``release_1_2.rst``
+   metal-1.2-fourth       (none)    metal       +12.8   0          +8.6      0         0      6,548       ``release_1_2.rst``
+   metal-1.2-working      (none)    metal       +19.1   0          +8.6      0         0      6,548       ``release_1_2.rst``
+   metal-1.2-m2m3         (none)    metal       n/a     n/a        n/a       0         0      6,548       ``release_1_2.rst``
+   frozen-layers-trials   (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
+   signoff-1.2-working    3c12bde   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   equiv-1.2-patience     3c12bde   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   eqcheck-1.2            bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   release-1.2            f07cff1   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   cones-1.2-release      f07cff1   own check   n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
+   ci-1.2-first           844e1ac   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   ci-1.2                 9a64329   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   equiv-1.2-retry        f07cff1   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   functional-1.2-trial   f07cff1   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   signoff-1.2-working-2  782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   release-1.2-second     782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
 and 1.35 % of 0.7 V) with an estimated 100 mW, against 14 mV.
@@ -110,4 +114,14 @@ The release-1.2 run built all three releases from a clean clone and
 recorded ``signoff.csv`` for each configuration. The cones-1.2-release run
 was the cone comparison of the 1.1 and 1.2 final netlists on the release
 build, run by hand. The ci-1.2 runs were ``.ci/run`` with an empty home
-folder on clean clones, both green.
+folder on clean clones, both green. The equiv-1.2-retry run was the 1.2
+``equiv`` alone with the command's version 1.6d on the first release
+run's build, and left the same four registers undecided; the
+functional-1.2-trial ran ``rtl``, ``equiv`` and ``size`` there with the
+functional netlist of the change as the synthesized netlist, in a scratch
+configuration, and all three passed. The signoff-1.2-working-2 run was
+the whole 1.2 configuration on the working build with the functional
+netlist (SIGNOFF PASS), made before the changes were committed, so its
+commit column names the commit that holds them. The release-1.2-second
+run built all three releases from a clean clone of commit 782915c and
+gave SIGNOFF PASS and ``--release`` PASS on each.

@@ -42,6 +42,6 @@ yuv_sampler-1.2,hold_slack_ns,0.007923
 yuv_sampler-1.2,period_ns,0.8889
 yuv_sampler-1.2,power_mw,68.8333
 yuv_sampler-1.2,setup_slack_ns,0.039864
-yuv_sampler-1.2,synth_cells,19665
+yuv_sampler-1.2,synth_cells,19570
 yuv_sampler-1.2,timed_endpoints,19296
 yuv_sampler-1.2,wire_length_um,202772
