@@ -296,8 +296,10 @@ dark blue.
 A ``.ci/run`` with an empty home folder passed on a clean clone of the
 restructured tree before the metal change (4 minutes 14 seconds, run
 ci-1.2-first in the run table, at commit 844e1ac) and on a
-clean clone of the final main, 9a64329 (2 minutes 31 seconds, run ci-1.2).
-The working runs of the change, in the working copy, are listed below.
+clean clone of the final main, 9a64329 (2 minutes 31 seconds, run ci-1.2),
+and on a clean clone of fcf1c8a after the second release run (3 minutes
+25 seconds, run ci-1.2-second). The working runs of the change, in the
+working copy, are listed below.
 
 .. table::
 
@@ -337,6 +339,14 @@ The working runs of the change, in the working copy, are listed below.
 The review before the first run (R28 in ``doc/design_review.rst``) had
 found that the planned select ignored the register reset, so the first
 run already carried the fix.
+
+The hand-off views are written one corner a session
+(``flow/views.tcl``), with only that corner's cells loaded and from the
+functional constraints without ``set_driving_cell``, so the fast view
+does not take the slow clock-to-output. In the committed views of the
+second run, the first clock-to-output arc reads 196.9 to 277.0 ps in the
+FF view, 240.2 to 354.4 ps in the TT view and 319.8 to 495.5 ps in the SS
+view.
 
 9 Not checked
 =============

@@ -61,6 +61,7 @@ folder.
    functional-1.2-trial   f07cff1   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    signoff-1.2-working-2  782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    release-1.2-second     782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
+   ci-1.2-second          fcf1c8a   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -124,4 +125,5 @@ the whole 1.2 configuration on the working build with the functional
 netlist (SIGNOFF PASS), made before the changes were committed, so its
 commit column names the commit that holds them. The release-1.2-second
 run built all three releases from a clean clone of commit 782915c and
-gave SIGNOFF PASS and ``--release`` PASS on each.
+gave SIGNOFF PASS and ``--release`` PASS on each. The ci-1.2-second run was
+``.ci/run`` with an empty home folder on a clean clone of fcf1c8a, green.
