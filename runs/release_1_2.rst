@@ -324,7 +324,7 @@ working copy, are listed below.
                              only ``record`` (no row yet); 1.2 failed          stands in ``signoff/pending``
                              ``record`` and ``equiv``
    equiv-1.2-patience        ``--only equiv`` with ``patience = 4``            the same four registers undecided
-   eqcheck-1.2               the equivalence tool on the 1.2 final netlist     no proof; ``make cones-1.2`` with the 1.1
+   equiv-tool-1.2            the equivalence tool on the 1.2 final netlist     no proof; ``make cones-1.2`` with the 1.1
                              against the 1.2 RTL: INCONCLUSIVE after 3600 s,   ``equiv`` stands in
                              1 point undecided (copy's hints), 49 (1.0 hints)
    equiv-1.2-retry           ``--only equiv`` with the command's version       the same four registers undecided; the

@@ -52,7 +52,7 @@ folder.
    frozen-layers-trials   (none)    sign-off    n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
    signoff-1.2-working    3c12bde   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    equiv-1.2-patience     3c12bde   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
-   eqcheck-1.2            bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   equiv-tool-1.2         bc07b99   proof       n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    release-1.2            f07cff1   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    cones-1.2-release      f07cff1   own check   n/a     n/a        n/a       n/a       n/a    6,548       ``release_1_2.rst``
    ci-1.2-first           844e1ac   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
