@@ -11,7 +11,7 @@ design  = "eco/1.2/design.json"
 # The synthesized netlist is the logic that layout carries: the 1.0
 # synthesis with the cones of every endpoint whose function changed since
 # 1.0 taken from the 1.2 synthesis (flow/eco_netlist.py, made by make
-# eco-1.2). The RTL check proves it against the 1.2 RTL; the final netlist
+# eco-1.2). The RTL check compares it with the 1.2 RTL; the final netlist
 # is compared with it.
 [files]
 synth = "build/eco_1_2/functional.v"
