@@ -297,8 +297,9 @@ A ``.ci/run`` with an empty home folder passed on a clean clone of the
 restructured tree before the metal change (4 minutes 14 seconds, run
 ci-1.2-first in the run table, at commit 844e1ac) and on a
 clean clone of the final main, 9a64329 (2 minutes 31 seconds, run ci-1.2),
-and on a clean clone of fcf1c8a after the second release run (3 minutes
-25 seconds, run ci-1.2-second). The working runs of the change, in the
+and on clean clones of fcf1c8a after the second release run (3 minutes
+25 seconds, run ci-1.2-second), a6c620f (4 minutes 36 seconds, run
+ci-1.2-third) and f9af365 (run ci-1.2-fourth). The working runs of the change, in the
 working copy, are listed below.
 
 .. table::

@@ -62,6 +62,8 @@ folder.
    signoff-1.2-working-2  782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    release-1.2-second     782915c   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_2.rst``
    ci-1.2-second          fcf1c8a   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   ci-1.2-third           a6c620f   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   ci-1.2-fourth          f9af365   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -126,4 +128,6 @@ netlist (SIGNOFF PASS), made before the changes were committed, so its
 commit column names the commit that holds them. The release-1.2-second
 run built all three releases from a clean clone of commit 782915c and
 gave SIGNOFF PASS and ``--release`` PASS on each. The ci-1.2-second run was
-``.ci/run`` with an empty home folder on a clean clone of fcf1c8a, green.
+``.ci/run`` with an empty home folder on a clean clone of fcf1c8a, green,
+and ci-1.2-third and ci-1.2-fourth the same on a6c620f and f9af365 (the
+latter changes wording only), both green.
