@@ -22,7 +22,7 @@ xprop:
 SCAN_DIR     := $(BUILD)/scan
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
-SCAN_LIBERTY  = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+SCAN_LIBERTY  = $(foreach vt,LVT SLVT RVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
                   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
                   OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
                   SEQ_$(vt)_TT_nldm_220123.lib))

@@ -194,13 +194,61 @@ $(ECO_1_2_DIR)/final.png: $(ECO_1_2_DIR)/final.def $(call eco_sum,flow/picture.p
 	    -rd out=$@
 
 # ----------------------------------------------------------------------------
+# Release 1.3: power and area recovery on the routed 1.2 database
+# ----------------------------------------------------------------------------
+
+# No source changes: the stages take hold cells out where their ends hold,
+# pad the rest with fewer and larger delay cells, and move cells to a
+# higher threshold voltage where setup allows.
+ECO_1_3_DIR    := build/eco_1_3
+ECO_1_3_START  := $(ECO_1_2_DIR)/final.odb
+eco_1_3_common  = $(call eco_sum,eco/1.3/setup.tcl) $(eco_common)
+
+$(ECO_1_3_DIR)/eco_unpad.odb: $(ECO_1_3_START) $(call eco_sum,eco/1.3/unpad.tcl) $(eco_1_3_common)
+	$(call eco_stage,1.3,unpad,$(ECO_1_3_DIR),$(ECO_1_3_START))
+
+$(ECO_1_3_DIR)/eco_recover.odb: $(ECO_1_3_DIR)/eco_unpad.odb $(call eco_sum,eco/1.3/recover.tcl) $(eco_1_3_common)
+	$(call eco_stage,1.3,recover,$(ECO_1_3_DIR),$(ECO_1_3_START))
+
+$(ECO_1_3_DIR)/final.odb: $(ECO_1_3_DIR)/eco_recover.odb $(call eco_sum,eco/1.3/finish.tcl) $(eco_1_3_common)
+	$(call eco_stage,1.3,finish,$(ECO_1_3_DIR),$(ECO_1_3_START))
+	cp $(ECO_1_2_DIR)/floorplan.def $(ECO_1_2_DIR)/scan_chains.txt $(ECO_1_2_DIR)/slice_slots.txt $(ECO_1_3_DIR)/
+
+$(ECO_1_3_DIR)/final.def $(ECO_1_3_DIR)/final.v $(ECO_1_3_DIR)/floorplan.def $(ECO_1_3_DIR)/scan_chains.txt \
+	$(ECO_1_3_DIR)/slice_slots.txt: $(ECO_1_3_DIR)/final.odb ;
+
+$(ECO_1_3_DIR)/final.gds: $(ECO_1_3_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
+	$(call eco_gds,$(ECO_1_3_DIR))
+
+# The picture marks the cells that the change added or resized: the cells
+# of the start, less the resized port buffers, are drawn as they were.
+$(ECO_1_3_DIR)/final.png: $(ECO_1_3_DIR)/final.def $(call eco_sum,flow/picture.py)
+	awk 'NR == FNR { resized[$$1] = 1; next } !($$1 in resized)' \
+	    $(ECO_1_3_DIR)/reports/resized_port_buffers.txt $(ECO_1_3_DIR)/base_cells.txt \
+	    > $(ECO_1_3_DIR)/reports/unchanged_cells.txt
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$(ECO_1_3_DIR)/final.def \
+	    -rd slots=$(ECO_1_3_DIR)/slice_slots.txt \
+	    -rd base=$(ECO_1_3_DIR)/reports/unchanged_cells.txt \
+	    -rd out=$@
+
+# The frozen section of the 1.3 configuration, from the change's reports
+.PHONY: frozen-exceptions-1.3
+frozen-exceptions-1.3: $(ECO_1_3_DIR)/final.odb
+	python3 eco/1.3/frozen_exceptions.py --start $(ECO_1_2_DIR)/final.def \
+	  --removed $(ECO_1_3_DIR)/reports/removed_cells.txt \
+	  --out signoff/yuv_sampler_1_3.frozen.toml
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-1.1 eco-1.2 eco-final eco-clean
+.PHONY: eco-1.1 eco-1.2 eco-1.3 eco-final eco-clean
 eco-1.1: $(ECO_1_1_DIR)/final.gds
 eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_NETLIST) $(ECO_1_2_DIR)/functional.v
-eco-final: eco-1.1 eco-1.2 $(ECO_1_2_DIR)/final.png
+eco-1.3: eco-1.2 $(ECO_1_3_DIR)/final.gds
+eco-final: eco-1.1 eco-1.2 eco-1.3 $(ECO_1_2_DIR)/final.png $(ECO_1_3_DIR)/final.png
 
 eco-clean:
-	rm -rf $(ECO_1_1_DIR) $(ECO_1_2_DIR) build/eco_sums
+	rm -rf $(ECO_1_1_DIR) $(ECO_1_2_DIR) $(ECO_1_3_DIR) build/eco_sums
+

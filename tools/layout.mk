@@ -132,15 +132,17 @@ clock-report: $(FINAL_DIR)/final.odb
 # Hold buffers of the final database by class, and the flow's own slack
 # against that of the sign-off parasitics at each corner, path by path.
 # SPEF_DIR names the sign-off parasitics; without it the hold report uses
-# the flow's own extraction.
-SPEF_DIR ?=
+# the flow's own extraction. HOLD_LIMIT, where given, is the most hold
+# buffers that the report passes.
+SPEF_DIR   ?=
+HOLD_LIMIT ?=
 
 .PHONY: hold-report corner-compare port-report
 hold-report: $(FINAL_DIR)/final.odb
-	@BUILD_DIR=$(FINAL_DIR) SPEF_DIR=$(SPEF_DIR) \
+	@BUILD_DIR=$(FINAL_DIR) SPEF_DIR=$(SPEF_DIR) HOLD_LIMIT=$(HOLD_LIMIT) \
 	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/hold_report.tcl \
 	   > $(FINAL_DIR)/hold_report.log 2>&1 || { tail -20 $(FINAL_DIR)/hold_report.log; exit 1; }
-	@sed -n '/^Hold buffers/,/^Need/p' $(FINAL_DIR)/hold_report.log
+	@sed -n '/^Hold buffers of/,/^Need/p; /^Hold buffers within/p' $(FINAL_DIR)/hold_report.log
 
 port-report: $(FINAL_DIR)/final.odb
 	@for corner in SS TT FF; do \
@@ -296,3 +298,30 @@ views-check: $(views_files)
 views-clean:
 	rm -rf $(VIEWS_DIR)
 	rm -f $(foreach corner,SS TT FF,$(FINAL_DIR)/views_$(corner).log $(FINAL_DIR)/views_$(corner).sdc)
+
+# ----------------------------------------------------------------------------
+# Power by group, and cells by threshold voltage and drive
+# ----------------------------------------------------------------------------
+
+# Read from a release's final database and the files of its sign-off run:
+# the power table, the workload's activity, the parasitics, the port loads
+# and the figures. POWER_RUN names the sign-off run's folder.
+POWER_RUN ?= $(BUILD)/signoff/yuv_sampler-1.3
+POWER_DIR ?= $(BUILD)/power/$(notdir $(POWER_RUN))
+
+.PHONY: power-breakdown
+power-breakdown: $(FINAL_DIR)/final.odb
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)/in
+	cp $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl $(POWER_RUN)/parasitics/TT.spef \
+	   $(POWER_RUN)/power/ports.sdc $(POWER_RUN)/report.json $(POWER_DIR)/in/
+	BUILD_DIR=$(POWER_DIR) POWER_DATABASE=$(FINAL_DIR)/final.odb POWER_INPUTS=$(POWER_DIR)/in \
+	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/power_breakdown.tcl \
+	   > $(POWER_DIR)/power_breakdown.log 2>&1 || { tail -20 $(POWER_DIR)/power_breakdown.log; exit 1; }
+	python3 flow/power_breakdown.py $(POWER_DIR)/in $(POWER_DIR)
+	@for mode in func shift; do \
+	    BUILD_DIR=$(POWER_DIR) SLACK_DATABASE=$(FINAL_DIR)/final.odb SLACK_SPEF=$(POWER_DIR)/in/TT.spef \
+	    SLACK_MODE=$$mode laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/vt_slack.tcl \
+	    > $(POWER_DIR)/vt_slack_$$mode.log 2>&1 || { tail -20 $(POWER_DIR)/vt_slack_$$mode.log; exit 1; }; \
+	done
+	python3 flow/vt_slack.py $(POWER_DIR)
