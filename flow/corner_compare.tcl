@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_libraries.tcl]
 set start [clock milliseconds]
 
 # Each corner is timed in a session of its own, once with the flow's own

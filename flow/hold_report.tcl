@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_libraries.tcl]
 set start [clock milliseconds]
 
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "final"}]
@@ -78,6 +79,20 @@ proc chain_source {inst} {
             }
         }
         return [list pin $source]
+    }
+}
+
+# The pin or port that drives the chain's first buffer. The delay of a
+# port's own buffer stays out of the chain's delay, since that buffer
+# stays when the chain goes.
+proc chain_driver {inst} {
+    while 1 {
+        lassign [driver_of [input_net $inst]] kind source
+        if {$kind eq "pin" && [is_hold_buffer [$source getInst]]} {
+            set inst [$source getInst]
+            continue
+        }
+        return [list $kind $source]
     }
 }
 
@@ -170,11 +185,12 @@ foreach inst [$block getInsts] {
             continue
         }
         dict set seen $name 1
-        if {$kind eq "port"} {
-            set from_arrival [get_property [get_ports $source] arrival_min_fall]
+        lassign [chain_driver $inst] driver_kind driver
+        if {$driver_kind eq "port"} {
+            set from_arrival [get_property [get_ports $driver] arrival_min_fall]
         } else {
-            set from_arrival [get_property [get_pins -of_objects [get_cells [[$source getInst] getName]] \
-                -filter "name == [[$source getMTerm] getName]"] arrival_min_fall]
+            set from_arrival [get_property [get_pins -of_objects [get_cells [[$driver getInst] getName]] \
+                -filter "name == [[$driver getMTerm] getName]"] arrival_min_fall]
         }
         set end_pin  [get_pins $name]
         set arrival  [get_property $end_pin arrival_min_fall]
@@ -189,14 +205,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc median {values} {
+proc percentile {values share} {
     set values [lsort -real $values]
-    return [lindex $values [expr {[llength $values] / 2}]]
+    set index [expr {min([llength $values] - 1, int($share * [llength $values]))}]
+    return [lindex $values $index]
 }
 
 set total [tcl::mathop::+ {*}[dict values $buffers]]
 puts [format "Hold buffers of the %s database: %d of %d instances" $stage $total [llength [$block getInsts]]]
-puts [format "%-24s %8s %9s %9s %12s %12s" Class Buffers Endpoints "Per end" "Median need" "Worst need"]
+puts [format "%-24s %8s %9s %9s %12s %12s %12s" Class Buffers Endpoints "Per end" "Median need" "90th need" "Worst need"]
 foreach class [lsort [dict keys $buffers]] {
     set count [dict get $buffers $class]
     set ends  [expr {[dict exists $endpoints $class] ? [dict get $endpoints $class] : 0}]
@@ -205,9 +222,18 @@ foreach class [lsort [dict keys $buffers]] {
         continue
     }
     set need [lmap slack [dict get $slacks $class] {expr {-$slack}}]
-    puts [format "%-24s %8d %9d %9.2f %9.1f ps %9.1f ps" $class $count $ends \
-        [expr {double($count) / $ends}] [median $need] [tcl::mathfunc::max {*}$need]]
+    puts [format "%-24s %8d %9d %9.2f %9.1f ps %9.1f ps %9.1f ps" $class $count $ends \
+        [expr {double($count) / $ends}] [percentile $need 0.5] [percentile $need 0.9] \
+        [tcl::mathfunc::max {*}$need]]
 }
 puts "Need is the hold slack that an endpoint would have at FF without its chain, negated."
+
+# A release that sets a most count for its hold cells fails above it.
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+    if {$total > $::env(HOLD_LIMIT)} {
+        error "$total hold buffers, over the limit of $::env(HOLD_LIMIT)"
+    }
+    puts "Hold buffers within the limit of $::env(HOLD_LIMIT)"
+}
 
 puts "Hold report took [stage_time $start]"

@@ -16,11 +16,13 @@ lef_files = [
     "lef/asap7_tech_1x_201209.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "lef/fakeregfile_128x64.lef",
 ]
 gds_files = [
     "gds/asap7sc7p5t_28_L_220121a.gds",
     "gds/asap7sc7p5t_28_SL_220121a.gds",
+    "gds/asap7sc7p5t_28_R_220121a.gds",
 ]
 
 # The banks have no layout and stay in the GDS as empty cells.

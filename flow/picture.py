@@ -19,6 +19,7 @@ lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
     "fakeregfile_128x64.lef",
 ]
 

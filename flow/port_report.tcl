@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_libraries.tcl]
 set start [clock milliseconds]
 
 # One corner a session, with the sign-off parasitics where given

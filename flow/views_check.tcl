@@ -12,6 +12,7 @@ if {$::env(VIEW_CORNER) ni {SS TT FF}} {
 }
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_libraries.tcl]
 set start [clock milliseconds]
 
 set corner   $::env(VIEW_CORNER)
