@@ -5,13 +5,14 @@
 SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
-CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml
-LATEST  := signoff/yuv_sampler_1_2.toml
+CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml \
+           signoff/yuv_sampler_1_3.toml
+LATEST  := signoff/yuv_sampler_1_3.toml
 SIGNOFF := signoff
 JOBS    ?= 6
 
 LAYOUT_DIR ?= build/flow
-FINAL_DIR  ?= build/eco_1_2
+FINAL_DIR  ?= build/eco_1_3
 
 .PHONY: all ci model-check bench mutants early floorplan-check slice-check vt-check equivalence final-checks \
         level-checks release-defs cones-1.2 drc-windows signoff clean
@@ -91,12 +92,13 @@ ci: model-check bench mutants synth layout equivalence early floorplan-check sli
 CHECK_DIR  ?= $(LAYOUT_DIR)
 CHECK_TREE ?= .
 SPARES     ?= 0
+VT_FLAGS   ?=
 
 level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 	python3 checks/floorplan_check.py --def $(CHECK_DIR)/final.def --floorplan-def $(CHECK_DIR)/floorplan.def \
 	  --chains $(CHECK_DIR)/scan_chains.txt --setup flow/floorplan.tcl flow/setup.tcl
 	python3 checks/slice_placement.py --def $(CHECK_DIR)/final.def --slots $(CHECK_DIR)/slice_slots.txt
-	python3 checks/vt_share.py --def $(CHECK_DIR)/final.def
+	python3 checks/vt_share.py --def $(CHECK_DIR)/final.def $(VT_FLAGS)
 	if [ "$(SPARES)" = 1 ]; then \
 	    python3 checks/spare_report.py --def $(CHECK_DIR)/final.def --out $(CHECK_DIR)/spare_report.txt \
 	      $(SPARE_FLAGS); \
@@ -106,9 +108,9 @@ level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 	  SCAN_CHAINS=$(abspath $(CHECK_DIR)/scan_chains.txt)
 	$(MAKE) -C $(CHECK_TREE) xprop
 
-# The final DEFs of 1.0 and 1.1 built here against those of their release
-# runs (design commits ef225e4 and dfdad89)
-release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def
+# The final DEFs of 1.0, 1.1 and 1.2 built here against those of their
+# release runs (design commits ef225e4, dfdad89 and 782915c)
+release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def $(ECO_1_2_DIR)/final.def
 	sha256sum -c checks/release_defs.sha256
 
 # The layout deck's windows of the 1.2 sign-off draws that hold the cells
@@ -131,7 +133,8 @@ cones-1.2: $(ECO_1_1_DIR)/final.v $(ECO_1_2_DIR)/final.v
 	@grep -q '^Changed in form only *0,' $(CONES_1_2).txt \
 	  || { echo "cones: endpoints outside the patch changed in form"; exit 1; }
 
-# Each release's own checks, and the views of the latest
+# Each release's own checks, the power breakdown of 1.2 and 1.3, and the
+# views of the latest
 final-checks:
 	@status=0; \
 	$(MAKE) release-defs || status=1; \
@@ -144,6 +147,14 @@ final-checks:
 	echo "checks: release 1.2"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_2_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
 	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt --revision 0x0102" || status=1; \
+	echo "checks: release 1.3"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_3_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
+	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt --revision 0x0102" \
+	  VT_FLAGS="--reference $(ECO_1_2_DIR)/final.def" || status=1; \
+	$(MAKE) hold-report FINAL_DIR=$(ECO_1_3_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-1.3/parasitics \
+	  HOLD_LIMIT=1600 || status=1; \
+	$(MAKE) power-breakdown FINAL_DIR=$(ECO_1_2_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-1.2 || status=1; \
+	$(MAKE) power-breakdown FINAL_DIR=$(ECO_1_3_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-1.3 || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
 

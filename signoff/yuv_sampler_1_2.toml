@@ -85,27 +85,3 @@ fails = "bench"
 patch = "eco/1.2/faults/idle_without_credits.patch"
 build = "make build/eco_1_2/src/.patched"
 fails = "bench"
-
-# ----------------------------------------------------------------------------
-# Views that integration reads, committed and rebuilt by make views
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/yuv_sampler.lef"
-built     = "build/views/yuv_sampler.lef"
-
-[[rebuilt]]
-committed = "views/yuv_sampler_*.lib"
-built     = "build/views/yuv_sampler_*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
-
-[[rebuilt]]
-committed = "views/slice_placement.tcl"
-built     = "build/views/slice_placement.tcl"
-
-[[rebuilt]]
-committed = "views/slice_slots.txt"
-built     = "build/views/slice_slots.txt"
