@@ -200,6 +200,50 @@ whose ``equiv`` left four registers undecided, and from reading why.
          and again with the command's version 1.6d                            changed its function                                  out of the list
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.6 Release 1.3 change
+----------------------
+
+The plan of release 1.3 (the power breakdown's method, the rule that
+removes hold chains and its 6 ps guard, the 15 ps setup floor of the
+threshold voltage moves, the frozen items, and what the change could break
+at FF in shift mode) was reviewed once before the change's stages were
+first run in full, from the requirements, the job's text, the plan, the
+hold report and the 1.2 database. The trial is the first run of the stages
+on the working copy (``runs/release_1_3.rst``, Section 8).
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R34   The banks' leakage (1.289 of the 1.348 mW at TT) lies      medium    Each group holds the whole power of its cells, and    ``make power-breakdown``, whose sum check fails
+         inside their 35.93 mW. Added again as a leakage group,               leakage is shown apart, by flavor, and is not         at 1 %; the sum came to 68.833 against
+         the groups reach 70.12 mW, 1.9 % over power_mw                       added. The banks' SS leakage is their typical         68.833 mW on the 1.2 run
+                                                                              figure, marked as such
+   R35   Two chains on one path are each judged with the other in   medium    The removal rule stays one chain at a time. The       The recovery stage's hold check at 6 ps after
+         place. On ``rst_n`` to ``count_q[0]`` each alone leaves              recovery stage then pads every end under 7 ps on      its route; sign-off hold at FF of 1.3; the
+         over 9 ps, both removed leave 1.3 ps; 26 of the 453                  the extracted wires of the removal, so such an end    record counts removed and padded cells apart
+         removed chains of the trial end so                                   is padded again and counted as padded
+   R36   The hold report counted the port's own buffer into the     medium    The report takes a chain's delay from the pin that    ``make hold-report`` on the 1.2 database: fill
+         need of a port chain, although that buffer stays when                drives its first cell, so the port buffer stays out   median need 26.9 ps, no longer 42.9 ps
+         the chain goes (fill median need 42.9 ps against 26.4)
+   R37   A path left at 18 ps by the moves loses 21 to 23 ps to     high      No cell is added after the moves. Moved cells on      The recovery stage fails under 15 ps in a
+         any delay cell added later, and the trial ended at 15.0              paths under the floor go back to their flavor, in     session that read the wires again; the finish
+         ps in its own session but 12.6 ps at ``scan_out[6]`` in              rounds that each read the wires again, and the        stage's fresh session reads 15.0 ps; sign-off
+         the finish stage                                                     trial's 12.6 ps came from register moves that a       goal ``setup_slack_ns`` at 15 ps at least
+                                                                              name mismatch kept from being taken back
+   R38   4,311 registers move to RVT, and each clock pin load       medium    The tree's cells, places and wires stay; the clock    Sign-off ``frozen`` ``clock_tree`` and
+         falls 3 to 4 %, so the tree's arrivals change although               report is read again on 1.3                           ``clocks``; ``make clock-report`` on 1.3
+         its cells do not                                                                                                           (``runs/release_1_3.rst``, Section 3)
+   R39   An end padded to exactly 6.0 ps in the layout session      medium    The padding aims 1 ps past the guard (7 ps); the      Sign-off goal ``hold_slack_ns`` at 6 ps at
+         can read 5.6 ps at sign-off, which reads scan inputs up              stage fails at 6 ps                                   least in both modes
+         to 0.4 ps lower
+   R40   The removed cells lie in 80 of the 126 layout deck         low       Each draw of the release run is read for the          ``make drc-windows`` on the release run's
+         windows and a draw checks 36, and the plan held the 1.2              windows that hold the change's cells, and the         draws; ``make release-defs``
+         DEF to no release digest                                             windows left unchecked are listed. The 1.2 DEF is
+                                                                              held to the digest of a clean clone of 782915c
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 
