@@ -119,6 +119,21 @@ DRC_DIRS ?= $(BUILD)/signoff/yuv_sampler-1.2/drc
 drc-windows: $(ECO_1_2_DIR)/final.odb
 	$(PYTHON_EXE) checks/drc_windows.py --drc $(DRC_DIRS) --cells $(ECO_1_2_DIR)/reports/changed_cells.txt
 
+# The same for 1.3, whose cells of the change are the added, resized and
+# removed ones and every cell that changed flavor, over the whole die. The
+# cells that no draw checked are listed in drc_windows.txt.
+DRC_DIRS_1_3 ?= $(BUILD)/signoff/yuv_sampler-1.3/drc
+drc-windows-1.3: $(ECO_1_3_DIR)/final.odb
+	python3 checks/changed_cells.py --final $(ECO_1_3_DIR)/final.def --start $(ECO_1_2_DIR)/final.def \
+	  --changed $(ECO_1_3_DIR)/reports/added_cells.txt $(ECO_1_3_DIR)/reports/resized_port_buffers.txt \
+	  $(ECO_1_3_DIR)/reports/vt_moves.txt --removed $(ECO_1_3_DIR)/reports/removed_cells.txt \
+	  --out $(ECO_1_3_DIR)/reports/drc_cells.txt
+	$(PYTHON_EXE) checks/drc_windows.py --drc $(DRC_DIRS_1_3) --cells $(ECO_1_3_DIR)/reports/drc_cells.txt \
+	  > $(ECO_1_3_DIR)/reports/drc_windows.txt; status=$$?; \
+	grep -v '^not checked' $(ECO_1_3_DIR)/reports/drc_windows.txt; \
+	echo "$$(grep -c '^not checked' $(ECO_1_3_DIR)/reports/drc_windows.txt) cells not checked, listed in $(ECO_1_3_DIR)/reports/drc_windows.txt"; \
+	exit $$status
+
 # The 1.2 final netlist against the 1.1 one, cone by cone: only the three
 # read registers that the metal change patched may differ, in function or
 # in form. With the 1.1 equivalence proof this covers the registers that

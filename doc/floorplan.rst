@@ -630,7 +630,8 @@ bit is read as its QN net.
    spare_register_block_17     OAI22x1  araddr[7], not aresetn (x2)                     select_f
    spare_register_block_00     INVx2    select_f                                        select_g
    spare_register_block_11     NOR2x1   select_e, select_g                              status_select
-   spare_register_block_20     AO22x1   status_select, status_idle, old rdata[0] (x2)  rdata_q[0] D
+   spare_register_block_20     AO22x1   status_select, status_idle,                     rdata_q[0] D
+                                        old rdata[0] (x2)
    spare_register_block_21     AO22x1   status_select, status_fill_idle,                rdata_q[1] D
                                         old rdata[1] (x2)
    spare_register_block_01     INVx2    old rresp[1]                                    response_n
@@ -675,3 +676,102 @@ extended nets off their M5 wires with new V4 vias and reroutes the
 revision net of bit 0, whose old route had a short M5 jog. Limiting the
 change to M2 and M3 left M5 and V4 changed in the same way.
 
+
+15 Recovery change of release 1.3
+=================================
+
+Release 1.3 is made on the routed database of release 1.2 by a change of
+all layers that keeps the function, the outline, the banks, the pins, the
+clock tree and the spare cells, and leaves every cell that stays in its
+place. Its purpose is power and cell area.
+
+15.1 Power at TT
+----------------
+
+The power of the 1.2 database with the workload's activity is listed
+below by group (``make power-breakdown``, from the sign-off run of 1.2).
+Each group holds the whole power of its cells, and the groups add up to
+the sign-off's 68.833 mW. The bank figures are estimates, since the banks
+have a typical view only.
+
+.. table::
+
+   ===========================  =========  ========
+   Group                        1.2 (mW)   1.3 (mW)
+   ===========================  =========  ========
+   Banks, view                  35.927     35.914
+   Banks, allowance             20.000     20.000
+   Clock network                2.937      2.922
+   Register clock pins          2.672      2.585
+   Register data                2.193      2.079
+   Logic, by unit               4.783      4.578
+   Hold cells                   0.323      0.208
+   Total                        68.833     68.286
+   ===========================  =========  ========
+
+The logic splits as lane rotator 1.216 mW, row filter 1.130, fill writer
+0.934, plane accumulator 0.616, normalizer 0.504 and sequencer 0.286 in
+1.2, the rest under 0.1 mW. The standard cells leak 0.059 mW at TT and
+0.455 mW at SS (100 C) in 1.2, and 0.030 and 0.226 mW in 1.3. The banks
+and the clock network, 85 % of the power, are outside a change of this
+kind.
+
+15.2 Hold cells
+---------------
+
+The hold cells by class, with the sign-off parasitics, are listed below.
+An end's need is the hold slack that it would have at FF without its
+chain, negated, counted from the pin that drives the chain.
+
+.. table::
+
+   ====================  =========  ========  ===========  =========  ========  ===========
+   Class                 1.2 cells  1.2 ends  1.2 median   1.3 cells  1.3 ends  1.3 median
+                                              need (ps)                         need (ps)
+   ====================  =========  ========  ===========  =========  ========  ===========
+   Bank inputs           926        791       7.6          644        632       0.7
+   Inputs, fill          804        268       26.9         503        265       19.8
+   Inputs, probe         407        281       23.0         278        326       19.2
+   Inputs, AXI           50         25        16.7         10         10        10.8
+   Inputs, scan          36         16        13.4         18         14        14.3
+   Inputs, resets        2          2         -9.0         1          1         -4.3
+   Internal paths        456        375       -12.6        78         82        -18.7
+   Scan connections      119        109       -9.6         9          7         -9.7
+   Total                 2,800                             1,541
+   ====================  =========  ========  ===========  =========  ========  ===========
+
+15.3 Stages
+-----------
+
+The change has three stages (``eco/1.3``), each saving its database.
+
+.. table::
+
+   =======  ==========================================================================
+   Stage    Work
+   =======  ==========================================================================
+   unpad    Registers move from LVT to RVT where every path through them keeps
+            15 ps of setup at SS, so that the launch of a short path is slower. Each
+            hold chain is judged by its worst end: where the end holds at FF by the
+            6 ps guard without it, the chain goes. A needed chain of two or more
+            cells goes too, to be padded again with fewer cells, and a needed single
+            cell stays. The buffer of a padded port chain becomes
+            HB4xp67_ASAP7_75t_R where it fits at its own lower left corner with one
+            free site to its right and lies within 20 um of its pin. The nets that
+            changed are routed again
+   recover  Ends under 7 ps at FF are padded with RVT delay cells of any of the four
+            sizes, with 18 ps of setup kept and every other cell locked. Data cells
+            then move one flavor up (SLVT to LVT, then LVT to RVT), from the most
+            setup slack down, where every path through them keeps 15 ps at SS and
+            their output slew stays under 290 ps. Moves on paths that fell under the
+            floor are taken back, in rounds that read the wires again
+   finish   Start fillers that no cell covers go back under their names, and new
+            fillers fill the sites that removed cells left; rows, routing and timing
+            are checked and the final files written
+   =======  ==========================================================================
+
+Latches, clock gates, the clock tree, the spare cells and their ties keep
+their cells. The RVT XOR2 and XNOR2 lack some arcs at FF, so they keep
+their flavor. Size changes to a smaller drive were tried and left out,
+because the router did not close the nets around the smaller cells
+(``runs/release_1_3.rst``, Section 5).

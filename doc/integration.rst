@@ -16,10 +16,11 @@ inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
 
-This document describes release 1.2, a change of metal alone on the
-routed database of release 1.1, which was itself an engineering change on
-release 1.0 (Sections 11 and 12). Every figure is from the release run of
-1.2 (``runs/release_1_2.rst``) unless another run is named. Figures that rest
+This document describes release 1.3, a power and area recovery on the
+routed database of release 1.2, which was a change of metal alone on
+release 1.1, itself an engineering change on release 1.0 (Sections 11 to
+13). Every figure is from the release run of 1.3 (``runs/release_1_3.rst``)
+unless another run is named. Figures that rest
 on the banks' typical-only timing view or on the 2.0 mW assumed for each
 bank are marked as estimates.
 
@@ -29,7 +30,7 @@ bank are marked as estimates.
 2.1 Files
 ---------
 
-Every view is written from the final layout database of release 1.2 by
+Every view is written from the final layout database of release 1.3 by
 ``make views`` into ``build/views``. The views that the top reads for
 placement, timing and constraints are also committed under ``views/``,
 each with a first comment line that names the target that made it, and
@@ -102,9 +103,9 @@ cells. The results are listed below.
    ======  =============  ============  ============================================
    Corner  Setup (ps)     Hold (ps)     Other results
    ======  =============  ============  ============================================
-   SS      +56.8          +64.0         604 pins in LEF and Liberty, 0 unconstrained
-   TT      +84.4          +41.7         27,147 nets annotated in each SPEF
-   FF      +99.2          +25.7         GDS agrees with the abstract
+   SS      +53.1          +73.3         604 pins in LEF and Liberty, 0 unconstrained
+   TT      +82.1          +43.5         every net with a driver and a load annotated
+   FF      +98.1          +29.5         GDS agrees with the abstract
    ======  =============  ============  ============================================
 
 The slack is that of the block's ports against ideal top clocks with the
@@ -197,20 +198,20 @@ the port budgets count from.
    =====  ======  =========  ==============  ==============
    Clock  Corner  Mean (ps)  Least (ps)      Greatest (ps)
    =====  ======  =========  ==============  ==============
-   clk    SS      216.8      200.6           230.9
-   aclk   SS      213.1      210.3           217.8
-   clk    TT      171.1      158.7           181.7
+   clk    SS      216.5      200.3           230.6
+   aclk   SS      213.1      210.4           217.7
+   clk    TT      170.8      158.5           181.4
    aclk   TT      163.7      161.5           167.2
-   clk    FF      147.3      137.1           156.5
+   clk    FF      147.0      136.9           156.3
    aclk   FF      137.3      135.3           140.5
    =====  ======  =========  ==============  ==============
 
 The block's own clock report measures from the input of the driving cell
 of the sign-off constraints (``BUFx4_ASAP7_75t_L``), and reads about 7 ps
-later at SS: an insertion delay of 238.3 ps and a skew of 30.3 ps over
-both clocks, 55.3 ps with the bank clock pins, against the targets of
-350 ps and 80 ps. The banks are clocked 183.0 to 188.2 ps after the pin
-at SS, ahead of their input registers on purpose.
+later at SS: an insertion delay of 238.0 ps and a skew of 30.3 ps over
+both clocks, against the targets of 350 ps and 80 ps. The banks are
+clocked 183.0 to 188.2 ps after the pin (release 1.2, same tree) at SS,
+ahead of their input registers on purpose.
 
 4.3 Resets
 ----------
@@ -247,18 +248,18 @@ with these budgets, from the final database and the sign-off parasitics
    ================================  =======  ==========  ===========  ==========  =========
    Ports                             Clock    func (ps)   shift (ps)   Setup (ps)  Hold (ps)
    ================================  =======  ==========  ===========  ==========  =========
-   ``probe_*`` inputs                clk      360         2025         +146.3      +14.9
-   ``probe_ready``                   clk      360         2025         +99.3       +40.9
-   ``fill_*`` inputs                 clk      440         2475         +39.8       +21.1
-   ``fill_ready``                    clk      440         2475         +81.6       +22.1
-   ``sample_ready``                  clk      400         2250         +158.0      +20.5
-   ``sample_*`` outputs              clk      400         2250         +84.7       +38.8
-   ``rst_n``                         clk      200         1125         +81.6       +22.1
-   ``scan_in``                       clk      400         2250         +293.8      +20.9
-   ``scan_out``                      clk      400         2250         +99.6       +46.3
-   ``axi_*`` inputs                  aclk     800         2250         +499.8      +16.1
-   ``axi_*`` outputs                 aclk     800         2250         +22.7       +13.1
-   ``aresetn``                       aclk     800         2250         +22.7       +13.1
+   ``probe_*`` inputs                clk      360         2025         +19.1       +19.4
+   ``probe_ready``                   clk      360         2025         +81.9       +37.1
+   ``fill_*`` inputs                 clk      440         2475         +24.6       +21.6
+   ``fill_ready``                    clk      440         2475         +21.5       +48.3
+   ``sample_ready``                  clk      400         2250         +61.6       +22.7
+   ``sample_*`` outputs              clk      400         2250         +18.2       +58.9
+   ``rst_n``                         clk      200         1125         +18.2       +30.0
+   ``scan_in``                       clk      400         2250         +221.2      +41.6
+   ``scan_out``                      clk      400         2250         +39.2       +59.5
+   ``axi_*`` inputs                  aclk     800         2250         +354.6      +16.9
+   ``axi_*`` outputs                 aclk     800         2250         +15.7       +14.5
+   ``aresetn``                       aclk     800         2250         +15.7       +14.5
    ================================  =======  ==========  ===========  ==========  =========
 
 ``scan_en`` is held low in the functional mode and has no functional path.
@@ -271,22 +272,21 @@ and the slack above is what is left of the period.
 
 Hold inside a block reads 4 to 6 ps worse when the chip is timed flat
 than when the block is timed alone. The block's worst hold slack at FF is
-7.9 ps in both modes (sign-off of the release run), on a scan connection
-of the output queue, so 1.9 ps or more remain when the chip is timed
-flat. The worst port hold at FF is 13.1 ps (``aresetn`` to the AXI4-Lite
-outputs).
+10.2 ps in both modes (sign-off of the release run), so 4.2 ps or more
+remain when the chip is timed flat. The worst port hold at FF is 14.5 ps
+(``aresetn`` to the AXI4-Lite outputs).
 
 7 Power and static IR drop
 ==========================
 
-The workload test of the testbench gives 69.0 mW at TT, of which 56.1 mW
+The workload test of the testbench gives 68.3 mW at TT, of which 55.9 mW
 are the ten banks (estimate: the banks' own power is only what their view
 and the 2.0 mW each of the analysis state). The static drop from the bump
-feed points is 1.51 % on VDD (10.5 mV at bank 7) and 1.44 % on VSS, an
-estimate for the same reason. In a hierarchy the drops of the levels add,
-so of the 2 % that the chip allows on each rail the block takes 1.51 %,
-and 0.49 % (3.4 mV) is left for the package, the bumps and any chip grid
-above the block's M9.
+feed points is 1.49 % (10.4 mV) on the worse rail, an estimate for the
+same reason. In a hierarchy the drops of the levels add, so of the 2 %
+that the chip allows on each rail the block takes 1.49 %, and 0.51 %
+(3.6 mV) is left for the package, the bumps and any chip grid above the
+block's M9.
 
 The analysis assumed 16 um bumps on a 40 um checkerboard, fed at the
 centre of each crossing of a rail's M8 and M9 straps (2 um wide, 6 um
@@ -420,4 +420,45 @@ manager reads STATUS over the register port, whose clock is the core
 clock divided by two, so IDLE may be read as 1 one ``aclk`` cycle after
 the last sample at the earliest (Section 6.5 of the interface document
 gives the exact edges).
+
+13 Changes from release 1.2
+===========================
+
+Release 1.3 was made on the routed database of release 1.2 to take power
+and cell area out. The function, ID, ports, pins, pin order, outline,
+banks, clock tree and spare cells are those of 1.2, and no cell of 1.2
+that stays has moved, as the sign-off run checks against the 1.2 DEF.
+Hold cells that were not needed are gone, registers and most gates moved
+to a higher threshold voltage, and 144 input port buffers are now the
+largest RVT delay cell. The changes that the top sees are listed below.
+
+.. table::
+
+   ======================  ==========================  ==========================  ==========================================
+   Item                    Release 1.2                 Release 1.3                 Note
+   ======================  ==========================  ==========================  ==========================================
+   Cells                   24,912 placed, 2,800 hold   23,653 placed, 1,541 hold   2,337 hold cells removed, 1,078 RVT delay
+                                                                                   cells added
+   Flavors (own check)     90.5 % LVT, 9.5 % SLVT      77.3 % RVT, 17.9 % LVT,     the GDS holds RVT layouts; the top's
+                                                       4.8 % SLVT                  timing must read the RVT Liberty
+   Cell area               3,738.6 um2                 3,660.9 um2
+   Power at TT             68.8 mW                     68.3 mW                     workload test; leakage of the cells
+                                                                                   0.059 mW to 0.030 mW at TT
+   Setup slack at SS       +39.9 ps                    +15.9 ps                    the moves spend the slack down to 15 ps
+   Hold slack at FF        +7.9 ps                     +10.2 ps                    4.2 ps left for flat timing
+   ``probe_*`` input       +146.3 ps                   +19.1 ps                    port delay cells and RVT registers
+   setup
+   ``sample_*`` output     +84.7 ps                    +18.2 ps                    RVT registers and gates
+   setup
+   ``axi_*`` output and    +22.7 ps                    +15.7 ps
+   ``aresetn`` setup
+   Port hold at FF         +13.1 ps or more            +14.5 ps or more            fill and probe inputs pad 1.9 and 0.85
+                                                                                   delay cells an end, against 3.0 and 1.45
+   ======================  ==========================  ==========================  ==========================================
+
+The port budgets of Section 5 are unchanged, but the slack left inside the
+block at the port registers is smaller, so a top that spends more than the
+budget on a port's outside path has less to lean on. The clock's insertion
+delay and skew are unchanged within 0.3 ps. A top built on the 1.2 views
+must take the 1.3 views, whose arcs are slower.
 

@@ -296,8 +296,5 @@ print("driver of a downsized cell.")
 print(f"Cells without a constrained path in either mode, counted as fitting: {unconstrained}")
 
 slvt = [cell for cell in standard if CELL_NAME.match(cell).group(3) == "SL"]
-area = sum(library[cell]["area"] for cell in standard)
-slvt_area = sum(library[cell]["area"] for cell in slvt)
 print(f"SLVT share of the placed standard cells (no filler or tap): {len(slvt)} of {len(standard)} "
-      f"cells ({100 * len(slvt) / len(standard):.1f} %), {slvt_area:.1f} of {area:.1f} um2 "
-      f"({100 * slvt_area / area:.1f} %)")
+      f"cells ({100 * len(slvt) / len(standard):.1f} %)")

@@ -69,15 +69,22 @@ The damage and what each check printed are listed below.
    spare report (1.2 working    a used-spare list with an unwired spare of the   ``used spare ... drives nothing`` and every
    run)                         east channel and only 3 of the 21 wired ones     unlisted wired spare reported as driving a net,
                                                                                  ``Spare check failed``, exit 1
-   spare report revision (1.2   the 1.1 final DEF read with ``--revision         ``the tie cells give revision 0x0101, not
-   working run)                 0x0102``                                         0x0102``, exit 1
+   spare report revision (1.2   the 1.1 final DEF read with the revision         the tie cells give revision 0x0101, not
+   working run)                 0x0102                                           0x0102, exit 1
    release DEF digests          the 1.0 digest changed in one character in a     ``build/flow/final.def: FAILED``, exit 1
                                 copy of ``checks/release_defs.sha256``
    layout deck windows          a cell list with one cell at (0.1, 0.1),         ``not checked: fake_cell``, exit 1
                                 outside the rows
-   functional netlist (1.2,     the list of changed endpoints without            ``endpoint u_reg_block.rresp_q[1]/D changed its
-   second release)              ``rresp_q[1]``                                   function but is not patched``, ``1 fault; no
-                                                                                 netlist written``, exit 1
+   functional netlist (1.2,     the list of changed endpoints without            endpoint ``u_reg_block.rresp_q[1]/D`` changed
+   second release)              ``rresp_q[1]``                                   its function but is not patched, 1 fault, no
+                                                                                 netlist written, exit 1
+   hold cell limit (1.3)        the 1.3 final database with a limit of 1,500     ``1541 hold buffers, over the limit of 1500``,
+                                hold cells                                       exit 1
+   SLVT share against a         the DEF of the 1.3 removal stage (10.40 %)       ``VT SHARE FAIL``, exit 1
+   reference (1.3)              against the 1.2 final DEF (9.48 %)
+   power breakdown (1.3)        the 1.3 sign-off figures with power_mw 2 %       ``Sum check failed``, difference -1.961 %,
+                                higher                                           exit 1
+   frozen section (1.3)         a removal report that lists no cell              ``the reports list no removed cell``, exit 1
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

@@ -64,6 +64,18 @@ folder.
    ci-1.2-second          fcf1c8a   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    ci-1.2-third           a6c620f   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
    ci-1.2-fourth          f9af365   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_2.rst``
+   signoff-1.2-base-1.3   390ffd5   sign-off    +39.9   0          +7.9      0         0      6,548       ``release_1_3.rst``
+   ref-1.2-def            782915c   metal       n/a     n/a        n/a       0         0      6,548       ``release_1_3.rst``
+   eco-1.3-trial-route    (none)    ECO unpad   n/a     n/a        n/a       n/a       511    n/a         ``release_1_3.rst``
+   eco-1.3-trial-moves    (none)    ECO         n/a     n/a        n/a       n/a       20k    n/a         ``release_1_3.rst``
+   eco-1.3-trial-slew     (none)    ECO         n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
+   signoff-1.3-working-1  (none)    sign-off    +18.8   0          +10.2     0         0      6,483       ``release_1_3.rst``
+   eco-1.3-trial-removal  (none)    ECO         n/a     n/a        n/a       n/a       1,336  n/a         ``release_1_3.rst``
+   eco-1.3-trial-sizes    (none)    ECO         n/a     n/a        n/a       n/a       30k+   n/a         ``release_1_3.rst``
+   eco-1.3-trial-ports    (none)    ECO unpad   n/a     n/a        n/a       n/a       140    n/a         ``release_1_3.rst``
+   signoff-1.3-working-2  (none)    sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_3.rst``
+   release-1.3            c900320   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_3.rst``
+   ci-1.3                 c900320   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -131,3 +143,14 @@ gave SIGNOFF PASS and ``--release`` PASS on each. The ci-1.2-second run was
 ``.ci/run`` with an empty home folder on a clean clone of fcf1c8a, green,
 and ci-1.2-third and ci-1.2-fourth the same on a6c620f and f9af365 (the
 latter changes wording only), both green.
+The 1.3 runs are described in ``release_1_3.rst``, Sections 1 and 8. The
+signoff-1.2-base-1.3 run was the whole 1.2 sign-off on main before the
+job, whose power table, activity and parasitics Section 2 reads. The
+ref-1.2-def run built the 1.2 release's design commit from a clean clone
+for the digest that ``make release-defs`` now holds the 1.2 DEF to. The
+slack of the ECO trials is the flow's own on its extraction; their DRC is
+the router's markers left (20k for 20,213, 30k+ for 29,589 to 48,391 over
+four tries). The working sign-off runs ran on the working copy before the
+change was committed. The ci-1.3 run was ``.ci/run`` with an empty home
+folder on a clean clone, green in 3 minutes 47 seconds.
+

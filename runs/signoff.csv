@@ -45,3 +45,20 @@ yuv_sampler-1.2,setup_slack_ns,0.039864
 yuv_sampler-1.2,synth_cells,19570
 yuv_sampler-1.2,timed_endpoints,19296
 yuv_sampler-1.2,wire_length_um,202772
+yuv_sampler-1.3,bench_id_revision,258
+yuv_sampler-1.3,bench_probe_interval_cycles,6
+yuv_sampler-1.3,bench_probe_latency_cycles,19
+yuv_sampler-1.3,bench_status_fill_idle_edges,3
+yuv_sampler-1.3,bench_status_idle_edges,2
+yuv_sampler-1.3,cell_area_um2,3660.92
+yuv_sampler-1.3,core_area_um2,11064.9
+yuv_sampler-1.3,die_area_um2,12017.7
+yuv_sampler-1.3,excepted_endpoints,0
+yuv_sampler-1.3,exceptions,2
+yuv_sampler-1.3,hold_slack_ns,0.010242
+yuv_sampler-1.3,period_ns,0.8889
+yuv_sampler-1.3,power_mw,68.2856
+yuv_sampler-1.3,setup_slack_ns,0.015932
+yuv_sampler-1.3,synth_cells,19570
+yuv_sampler-1.3,timed_endpoints,19296
+yuv_sampler-1.3,wire_length_um,205246
