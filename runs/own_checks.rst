@@ -85,6 +85,8 @@ The damage and what each check printed are listed below.
    power breakdown (1.3)        the 1.3 sign-off figures with power_mw 2 %       ``Sum check failed``, difference -1.961 %,
                                 higher                                           exit 1
    frozen section (1.3)         a removal report that lists no cell              ``the reports list no removed cell``, exit 1
+   changed cells (1.3)          an added-cell list with a name that the 1.3      ``nosuchcell ... is not in build/eco_1_3/final.def``,
+                                final DEF does not hold                          exit 1
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the
