@@ -76,6 +76,7 @@ folder.
    signoff-1.3-working-2  (none)    sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_3.rst``
    release-1.3            c900320   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_3.rst``
    ci-1.3                 c900320   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
+   ci-1.3-records         02d19c5   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -152,5 +153,6 @@ slack of the ECO trials is the flow's own on its extraction; their DRC is
 the router's markers left (20k for 20,213, 30k+ for 29,589 to 48,391 over
 four tries). The working sign-off runs ran on the working copy before the
 change was committed. The ci-1.3 run was ``.ci/run`` with an empty home
-folder on a clean clone, green in 3 minutes 47 seconds.
+folder on a clean clone, green in 3 minutes 47 seconds, and ci-1.3-records
+the same on the commit that added the records, green in 5 minutes.
 
