@@ -82,7 +82,7 @@ define eco_stage
 	@mkdir -p $(3)
 	@echo "eco: $(1) $(2)"
 	@start=$$(date +%s); \
-	if BUILD_DIR=$(3) BASE_DATABASE=$(4) \
+	if BUILD_DIR=$(3) BASE_DATABASE=$(4) SDC_FILE=$(LAYOUT_SDC) \
 	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit eco/$(1)/$(2).tcl \
 	   > $(3)/$(2).log 2>&1; then \
 	    echo "eco: $(1) $(2) done in $$(( $$(date +%s) - start )) s"; \

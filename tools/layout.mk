@@ -7,6 +7,7 @@ LAYOUT_NETLIST ?= build/synth/yuv_sampler.v
 LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_CORE    ?= 133.056 83.16
+LAYOUT_CTS_START ?= place
 FLOW_HOME      ?= /opt/orfs/flow
 
 export FLOW_HOME
@@ -43,8 +44,8 @@ define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
-	if BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) CORE_SIZE="$(LAYOUT_CORE)" \
-	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl \
+	if BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) CORE_SIZE="$(LAYOUT_CORE)" SDC_FILE=$(LAYOUT_SDC) \
+	   CTS_START=$(LAYOUT_CTS_START) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl \
 	   > $(LAYOUT_DIR)/$(1).log 2>&1; then \
 	    echo "layout: $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
@@ -82,7 +83,8 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/picture
 	    -rd slots=$(LAYOUT_DIR)/slice_slots.txt \
 	    -rd out=$@
 
-$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/clock_tree.tcl) $(layout_common)
+$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/$(LAYOUT_CTS_START).odb $(call layout_sum,flow/clock_tree.tcl) \
+		$(layout_common)
 	$(call layout_stage,clock_tree)
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call layout_sum,flow/route.tcl) $(layout_common)

@@ -2,8 +2,9 @@
 # synthesis.tcl    Gate-level synthesis of the sampler
 # ============================================================================
 
-set out_dir [lindex $argv 0]
-set threads [expr {[llength $argv] > 1 ? [lindex $argv 1] : 6}]
+set out_dir  [lindex $argv 0]
+set threads  [expr {[llength $argv] > 1 ? [lindex $argv 1] : 6}]
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
 set kit     $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $kit/lib/NLDM
 
@@ -78,7 +79,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Cells are timed 5 % later than the constraints say, to leave room for what
 # placement loses. The reports go back to the constraints as written.
@@ -100,7 +101,7 @@ if {[llength $clock_gates]} {
 
 synthesize -stages $out_dir/stages
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------
 # Reports
