@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=[0.8, 1.5], help="spare share of cells, percent")
     parser.add_argument("--used", help="spares that a change wired in, one per line: name, cell, x, y, output net")
     parser.add_argument("--revision", help="the ID revision that the tie cells must give, such as 0x0102")
+    parser.add_argument("--read-ends", help="registers that the read logic feeds, such as u_reg_block.rdata_q; "
+                        "without it a tie cell may drive only gates of the 1.1 change (eco11_)")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
 
@@ -221,6 +223,25 @@ def main():
 
     # Revision bits: the two tie cells of a bit, one driving the read logic
     # and the other open beside it
+    def in_read_logic(gate):
+        if not args.read_ends:
+            return gate.startswith("eco11_")
+        seen = set()
+        front = [gate]
+        for _ in range(8):
+            following = []
+            for name in front:
+                if name.startswith(args.read_ends):
+                    return True
+                if name in seen or cell_type(logic.get(name, ("",))[0]).startswith("DFF"):
+                    continue
+                seen.add(name)
+                for pin, net in pins_of.get(name, []):
+                    if pin in OUTPUT_PINS:
+                        following += [load[0] for load in nets[net] if load[0] != name]
+            front = following
+        return False
+
     lines.append("")
     farthest = 0.0
     value = 0
@@ -239,7 +260,7 @@ def main():
             loads = [p for net in nets_out for p in nets[net] if p[0] != name]
             if loads:
                 loaded.append(side)
-                if any(not p[0].startswith("eco11_") for p in loads):
+                if any(not in_read_logic(p[0]) for p in loads):
                     faults.append(f"revision bit {bit}: tie cell {name} drives a gate outside the read logic")
         if len(loaded) != 1:
             faults.append(f"revision bit {bit}: {len(loaded)} of its tie cells drive the read logic")

@@ -5,8 +5,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 
+# A grade may put a stage of its own between placement and the tree.
+set start_stage [expr {[info exists ::env(CTS_START)] ? $::env(CTS_START) : "place"}]
 read_corner_libraries
-read_db $build_dir/place.odb
+read_db $build_dir/$start_stage.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -22,8 +22,14 @@ proc lap {label since} {
 # ----------------------------------------------------------------------------
 
 # Each write-mask pin gets its own tie cell beside it, rather than one
-# tie whose net crosses the bank row.
+# tie whose net crosses the bank row. The revision tie cells keep their
+# names and nets, which a later revision rewires.
 set step [clock milliseconds]
+foreach inst [$block getInsts] {
+    if {[string match *.u_tie.u_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 repair_tie_fanout -separation 0.5
 buffer_ports
 global_placement -timing_driven -routability_driven -density 0.65

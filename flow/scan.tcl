@@ -246,10 +246,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 
-# Ties and nets left without loads
+# Ties and nets left without loads. A revision bit's spare tie cell stays
+# open on purpose.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^TIE(LO|HI)x1_} $master -> level]} {
+    if {![regexp {^TIE(LO|HI)x1_} $master -> level] || [string match *.u_tie.u_* [$inst getName]]} {
         continue
     }
     set net [net_of $inst [expr {$level eq "LO" ? "L" : "H"}]]

@@ -4,7 +4,7 @@
 
 set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set netlist      [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/yuv_sampler.v"}]
-set sdc_file     constraints/func.sdc
+set sdc_file     [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 file mkdir $build_dir

@@ -10,18 +10,6 @@ name  = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -32,24 +20,8 @@ stage  = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
 
 # ----------------------------------------------------------------------------
-# Port budgets beyond the locked ones
+# Shift-mode port budgets
 # ----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = "rst_n"
-modes    = ["func"]
-input_ns = [0.0, 0.2]
-
-[[timing.port]]
-name     = "aresetn"
-modes    = ["func"]
-input_ns = [0.0, 0.8]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name      = "probe_*"

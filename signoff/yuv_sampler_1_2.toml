@@ -2,7 +2,8 @@
 # yuv_sampler_1_2.toml    Sign-off configuration of release 1.2
 # ----------------------------------------------------------------------------
 
-include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml"]
+include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml",
+           "signoff/yuv_sampler.grade_1125.toml"]
 name    = "yuv_sampler-1.2"
 design  = "eco/1.2/design.json"
 
