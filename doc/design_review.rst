@@ -244,6 +244,51 @@ on the working copy (``runs/release_1_3.rst``, Section 8).
                                                                               held to the digest of a clean clone of 782915c
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.7 Release 2.0, the 1.2 GHz grade
+----------------------------------
+
+The plan of the 1.2 GHz grade (the clock and budget derivation in the
+specification, Section 11, the choice of a layout without an RTL change,
+the tree at the shorter period, hold at FF with faster launches, shift
+mode, IR drop at the higher power, and spares placed before the tree)
+was reviewed once before the grade's first layout run was read, from
+the requirements, the plan, the measurement of the 1.2 database at the
+grade's constraints and the records of 1.2 and 1.3.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R41   The tree is held to 350 ps of insertion only, so a grade   medium    No trim: the integration notes give each grade's      ``make clock-report`` on the 2.0 database; the
+         whose mean arrival at FF lies 10 ps after 1.3's (147.0               mean arrival at SS and FF, and the top advances its   integration notes (grade section); the views
+         ps) leaves a top that keeps the 1.3 spine advance 4 ps               spine by the grade's figure when it changes grade.    check of the grade's views
+         short of hold at every input                                         The Liberty views carry the grade's own latencies
+   R42   The 1.2 paths that fail at 833.3 ps would pass by 8 to     medium    The grade's tree is read for its skew at SS (it is    Sign-off ``slack`` of 2.0 with the classes of
+         36 ps if both ends were clocked alike; the tree script               built by the same script), and its failing classes    the measurement; ``make clock-report``
+         may place their ends at the extremes again, and 80 ps                are read again on the 2.0 database. No multicycle
+         of skew is allowed                                                   path or extra stage is taken
+   R43   The power goal scales the bank allowance (20 mW) and the   medium    The goal is set at 72.0 mW, equal energy a cycle,     Sign-off ``power`` and goal ``power_mw``;
+         leakage with frequency: at equal energy a cycle the                  under the 73.4 mW first planned, and the drop at the  ``make power-breakdown`` of 2.0 beside 1.2;
+         grade reads 72.0 mW, so 73.4 mW admits 10 % more cell                grade's power is given in the integration notes       sign-off ``ir``
+         power a cycle; the IR drop left to the chip falls too
+   R44   Spare clusters at the 1.1 centres leave 626 of 831         medium    The centres stay those of 1.1, so the clusters keep   ``make level-checks`` spare report on the 2.0
+         sequencer registers (75.3 %) within 15 um after the                  their place in the slot. The margin is thin and is    final DEF (sequencer share, fails under 75 %)
+         spare stage, against 75 %, so small moves later fail                 listed as a weakness of the grade
+         the spare report
+   R45   The 1.0 placement and scan stages replace or delete the    low       Placement marks the revision tie cells do-not-touch   ``make release-defs`` (1.0 to 1.3 DEFs equal
+         revision tie cells, which 1.1 added after routing, so                before its tie repair, and the scan stage skips       their release digests); spare report reads ID
+         the grade's first placement lost all 32                              them; the 1.0 netlist has no such cell                0x0102 from the tie cells of 2.0
+   R46   The specification gave 28 to 33 ps as the loss of a port   low       Corrected to 28.1 to 43.1 ps, and the budgets of      Sign-off ``slack`` of 2.0 (output paths of
+         path, but ``rst_n`` and ``scan_en`` keep 22.5 % and lose             the reset-to-output paths are given for both grades   ``rst_n``)
+         43.1 ps, and the ``rst_n`` to ready and valid budgets                (specification, Section 11.2)
+         were not given
+   R47   The measurement's port slack is 30 ps under sign-off's     low       Decisions on ports read the sign-off's slack run;     The measurement record gives both figures
+         on output paths (``aresetn`` to ``axi_rvalid`` +11.5 ps              the measurement's port figures are marked as the
+         against +41.7 ps), since the layout session takes the                layout session's
+         output's required time from the early arrival
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 

@@ -405,3 +405,67 @@ see that. This is the only reason for the RTL change of release 1.2.
   whose tied inputs are opened and wired (YUV Sampler Floorplan,
   Section 14).
 
+
+11 Speed grades
+===============
+
+The block is built in two speed grades of the same function, outline, pins,
+pin order and bank placement, so that the chip can take either in the same
+slot. Releases 1.0 to 1.3 are the 1.125 GHz grade. Release 2.0 is the
+1.2 GHz grade, a new layout of the 1.2 RTL (ID 0x59530102) from synthesis
+on. Both are signed off at SS (0.63 V, 100 C) with 30 ps of setup and
+8 ps of hold uncertainty, 5 % OCV and hold also at FF, and shift mode runs
+at 200 MHz in both.
+
+11.1 Clocks
+-----------
+
+The core clock of the 1.2 GHz grade has a period of 833.3 ps. The register
+clock is still the core clock divided by two outside the block, with
+coinciding rising edges, so its period is 1666.6 ps. The constraints
+write it as exactly twice the core period, 0.1 ps under the rounded
+1666.7 ps of the grade's limits, because two periods that are not exact
+multiples pair edges 0.1 ps apart on the paths between the clocks. Every
+cycle count of the interface is that of the 1.125 GHz grade: a probe every
+six cycles, a latency of 19 cycles and a one-cycle sequencer next state.
+
+11.2 Port budgets
+-----------------
+
+The blocks around the sampler run at the same faster clock, so every port
+keeps the share of its clock period that the 1.125 GHz grade gives it. The
+table below derives the functional budgets of the 1.2 GHz grade from those
+of Section 9. The shift-mode budgets are unchanged, since the shift period
+is the same in both grades.
+
+.. table::
+
+   ================================  =======  ========  ===========  ===========
+   Ports                             Clock    Share     1.125 GHz    1.2 GHz
+   ================================  =======  ========  ===========  ===========
+   ``probe_*``                       clk      40.5 %    360 ps       337.5 ps
+   ``fill_*``                        clk      49.5 %    440 ps       412.5 ps
+   ``sample_*``                      clk      45 %      400 ps       375 ps
+   ``rst_n``, ``scan_en``            clk      22.5 %    200 ps       187.5 ps
+   ``scan_in``, ``scan_out``         clk      45 %      400 ps       375 ps
+   ``axi_*``                         aclk     45 %      800 ps       750 ps
+   ``aresetn``                       aclk     45 %      800 ps       750 ps
+   ================================  =======  ========  ===========  ===========
+
+Inside the block a register-to-register path loses 55.6 ps to the shorter
+period. A port path of the core clock loses 55.6 ps times one less its
+port's share, from 28.1 ps (fill) to 43.1 ps (``rst_n`` and ``scan_en``),
+and an AXI4-Lite input or output path loses 61.2 ps. The combinational
+paths from a reset input to the ready and valid outputs have the budgets
+below, with 30 ps of setup uncertainty taken off.
+
+.. table::
+
+   ==================================  ===========  ===========
+   Path                                1.125 GHz    1.2 GHz
+   ==================================  ===========  ===========
+   ``rst_n`` to ``probe_ready``        298.9 ps     278.3 ps
+   ``rst_n`` to ``fill_ready``         218.9 ps     203.3 ps
+   ``rst_n`` to ``sample_valid``       258.9 ps     240.8 ps
+   ``aresetn`` to AXI4-Lite outputs    147.8 ps     136.6 ps
+   ==================================  ===========  ===========

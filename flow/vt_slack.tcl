@@ -8,7 +8,7 @@ set start [clock milliseconds]
 set database $::env(SLACK_DATABASE)
 set spef     $::env(SLACK_SPEF)
 set mode     $::env(SLACK_MODE)
-set sdc_file constraints/$mode.sdc
+set sdc_file [expr {$mode eq "func" ? $sdc_file : "constraints/$mode.sdc"}]
 
 # ----------------------------------------------------------------------------
 # Libraries and timing

@@ -166,7 +166,10 @@ puts $report "Corner $corner, mode $mode, constraints $sdc, parasitics $spef"
 
 foreach kind {max min} {
     set check [expr {$kind eq "max" ? "setup" : "hold"}]
-    set worst [get_property [lindex [find_timing_paths -path_delay $kind] 0] slack]
+    # one path a group, so the worst of every group is read
+    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $kind -group_path_count 1] {
+        get_property $path slack
+    }]]
     set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack]
     set classes [dict create]
