@@ -16,7 +16,8 @@ GRADE_VIEWS := $(GRADE_DIR)/views
 # Every sub-make of the grade gets all of its settings, since one that
 # left the netlist out would lay out the 1.0 netlist in the grade's folder.
 grade_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_FLOW) LAYOUT_NETLIST=$(GRADE_DIR)/synth/yuv_sampler.v \
-               LAYOUT_SDC=$(GRADE_SDC) LAYOUT_CTS_START=spares FINAL_DIR=$(GRADE_DIR) VIEWS_DIR=$(GRADE_VIEWS)
+               LAYOUT_SDC=$(GRADE_SDC) LAYOUT_CTS_START=spares FINAL_DIR=$(GRADE_DIR) VIEWS_DIR=$(GRADE_VIEWS) \
+               VIEW_PERIODS="833.3 1666.6"
 
 # ----------------------------------------------------------------------------
 # Synthesis

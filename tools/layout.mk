@@ -220,6 +220,7 @@ ir: $(IR_DIR)/ir_summary.txt
 VIEWS_DIR      ?= build/views
 VIEWS_DATABASE ?= $(FINAL_DIR)/final.odb
 VIEWS_THREADS  ?= 4
+VIEW_PERIODS   ?= 888.9 1777.8
 
 views_inputs = $(VIEWS_DATABASE) $(call layout_sum,flow/views.tcl) $(layout_common)
 
@@ -291,7 +292,7 @@ PYTHON_EXE ?= python3
 views-check: $(views_files)
 	@for corner in SS TT FF; do \
 	    echo "layout: views_check $$corner"; \
-	    VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FINAL_DIR)/views_check VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FINAL_DIR)/views_check VIEW_CORNER=$$corner VIEW_PERIODS="$(VIEW_PERIODS)" \
 	    laypnr -threads $(VIEWS_THREADS) -no_splash -exit flow/views_check.tcl \
 	    > $(FINAL_DIR)/views_check_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/views_check_$$corner.log; exit 1; }; \
 	    grep -E "^(Block|Pins|Unconstrained|Netlist|worst slack|Macro)" $(FINAL_DIR)/views_check_$$corner.log || true; \
