@@ -237,7 +237,9 @@ puts $sdc_out [join $kept \n]
 close $sdc_out
 read_sdc $top_sdc
 
-foreach {clock period} {clk 888.9 aclk 1777.8} {
+# The periods of the grade whose views these are, clk first
+set periods [expr {[info exists ::env(VIEW_PERIODS)] ? $::env(VIEW_PERIODS) : "888.9 1777.8"}]
+foreach clock {clk aclk} period $periods {
     set found [get_clocks -quiet $clock]
     if {$found eq ""} {
         error "func.sdc makes no clock $clock"

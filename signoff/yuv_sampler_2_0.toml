@@ -73,3 +73,27 @@ max    = 3925
 patch = "grade/1200/faults/cut_period.patch"
 build = "true"
 fails = "slack"
+
+# ----------------------------------------------------------------------------
+# Views that integration reads, committed and rebuilt by make grade-views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/1200/yuv_sampler.lef"
+built     = "build/grade_2_0/views/yuv_sampler.lef"
+
+[[rebuilt]]
+committed = "views/1200/yuv_sampler_*.lib"
+built     = "build/grade_2_0/views/yuv_sampler_*.lib"
+
+[[rebuilt]]
+committed = "views/1200/*.sdc"
+built     = "build/grade_2_0/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/1200/slice_placement.tcl"
+built     = "build/grade_2_0/views/slice_placement.tcl"
+
+[[rebuilt]]
+committed = "views/1200/slice_slots.txt"
+built     = "build/grade_2_0/views/slice_slots.txt"
