@@ -775,3 +775,128 @@ their cells. The RVT XOR2 and XNOR2 lack some arcs at FF, so they keep
 their flavor. Size changes to a smaller drive were tried and left out,
 because the router did not close the nets around the smaller cells
 (``runs/release_1_3.rst``, Section 5).
+
+16 The 1.2 GHz grade
+====================
+
+Release 2.0 lays out the 1.2 RTL anew at a core clock of 833.3 ps. The
+floorplan, pins, bank placement, power grid, slice placement, scan and
+placement are the 1.0 stages of Sections 3 to 9 run unchanged on the
+grade's netlist, so the outline, pins and banks come out as in 1.2. Three
+things differ from the path that 1.2 took, each for a reason given below.
+
+16.1 What differs from 1.2
+--------------------------
+
+.. table::
+
+   ==========================  =====================================  ==========================================
+   Item                        1.2                                    2.0
+   ==========================  =====================================  ==========================================
+   Synthesis                   1.0 netlist at 888.9 ps, changed by    1.2 RTL at 833.3 ps (19,964 cells,
+                               1.1 and 1.2 on the routed database     8.6 % SLVT before layout)
+   Spare cells and revision    added after routing by the 1.1         a stage between placement and the tree
+   ties                        change                                 places the 297 spares at the 1.1 cluster
+                                                                      centres and each open tie on its partner
+   Hold repair                 at the tree, after global route and    the same, then the 1.3 rule: chains only
+                               on the extracted routed database       where an end needs them at FF
+   Flavor                      LVT with SLVT where timing needs it    registers and data cells one flavor up
+                                                                      where setup keeps 15 ps (1.3 stages)
+   ==========================  =====================================  ==========================================
+
+The placement stage marks the revision tie cells do-not-touch before its
+tie repair, and the scan stage keeps them, because both would otherwise
+remove the open cell of each bit. The 1.0 netlist has none of these cells,
+so the 1.0 layout is unchanged. The spare stage fails when the two cells
+of a revision bit stand more than 5 um apart, and placed them 0.32 um
+apart.
+
+16.2 Clock tree
+---------------
+
+The tree is built by the stage of Section 10 at the shorter period. It
+reads 31.3 ps of skew and 253.1 ps of insertion over both clocks at SS,
+and 23.9 ps and 170.2 ps at FF (``make clock-report``), within 80 ps and
+350 ps. The banks lead their input registers by 42.6 to 60.9 ps at SS and
+29.3 to 45.0 ps at FF. The tree is 9.9 ps later at SS than that of 1.2 on
+the mean of ``clk`` at the timing views, which the integration notes give
+for the top.
+
+16.3 Flavors by unit
+--------------------
+
+The cells of the final database by flavor are listed below, each gate
+counted to the unit of the registers or bank pins that its output reaches
+first (``make power-breakdown``). SLVT stays where the row filter and the
+accumulator need it, and the clock tree keeps its SLVT buffers. Release
+1.2 had 90.5 % LVT and 9.5 % SLVT.
+
+.. table::
+
+   ======================  ======  ======  =====  =====  ======
+   Group                   Cells   RVT     LVT    SLVT   SLVT %
+   ======================  ======  ======  =====  =====  ======
+   Row filter logic        3,457   1,544   1,363  550    15.9
+   Normalizer logic        1,836   998     709    129    7.0
+   Plane accumulator       2,800   1,263   1,349  188    6.7
+   logic
+   Sequencer logic         1,692   1,418   211    63     3.7
+   Lane rotator logic      3,339   3,193   85     61     1.8
+   Fill writer logic       2,026   1,651   342    33     1.6
+   Other logic             2,382   1,680   693    9      0.4
+   Registers               4,355   3,999   356    0      0
+   Clock network           406     0       97     309    76.1
+   Hold cells              1,586   1,585   1      0      0
+   Spare cells             275     0       275    0      0
+   Total                   24,154  17,331  5,481  1,342  5.6
+   ======================  ======  ======  =====  =====  ======
+
+16.4 Hold cells
+---------------
+
+The hold cells of the final database by class, with the sign-off
+parasitics, are listed below. The first layout of the grade held 2,680
+(``runs/grade_1200.rst``, Section 3).
+
+.. table::
+
+   ====================  =====  =====  ===========
+   Class                 Cells  Ends   Median need
+                                       (ps)
+   ====================  =====  =====  ===========
+   Bank inputs           582    582    -2.6
+   Inputs, fill          448    264    20.3
+   Inputs, probe         412    402    18.5
+   Inputs, AXI           13     13     13.5
+   Inputs, scan          22     14     13.0
+   Inputs, sample        1      1      -4.1
+   Internal paths        97     99     -20.1
+   Scan connections      11     10     -7.3
+   Total                 1,586
+   ====================  =====  =====  ===========
+
+16.5 Power
+----------
+
+The power of the grade's final database with the workload at 833.3 ps is
+listed below by the groups of Section 15.1, beside that of 1.2 at
+888.9 ps.
+
+.. table::
+
+   ===========================  =========  ========
+   Group                        1.2 (mW)   2.0 (mW)
+   ===========================  =========  ========
+   Banks, view                  35.927     38.242
+   Banks, allowance             20.000     20.000
+   Clock network                2.937      3.216
+   Register clock pins          2.672      2.772
+   Register data                2.193      2.108
+   Logic, by unit               4.783      5.005
+   Hold cells                   0.323      0.216
+   Total                        68.833     71.559
+   ===========================  =========  ========
+
+Scaled to the shorter period, 1.2's switched power would give 72.0 mW.
+The grade spends less on hold cells, register data and leakage, and more
+on the clock network, whose tree is built anew.

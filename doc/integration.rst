@@ -19,7 +19,8 @@ through its Liberty views at three corners.
 This document describes release 1.3, a power and area recovery on the
 routed database of release 1.2, which was a change of metal alone on
 release 1.1, itself an engineering change on release 1.0 (Sections 11 to
-13). Every figure is from the release run of 1.3 (``runs/release_1_3.rst``)
+13). Release 2.0 is the 1.2 GHz grade of the same function in the same
+slot, with views of its own (Section 14). Every figure is from the release run of 1.3 (``runs/release_1_3.rst``)
 unless another run is named. Figures that rest
 on the banks' typical-only timing view or on the 2.0 mW assumed for each
 bank are marked as estimates.
@@ -461,4 +462,107 @@ block at the port registers is smaller, so a top that spends more than the
 budget on a port's outside path has less to lean on. The clock's insertion
 delay and skew are unchanged within 0.3 ps. A top built on the 1.2 views
 must take the 1.3 views, whose arcs are slower.
+
+14 The 1.2 GHz grade
+====================
+
+Release 2.0 is the 1.2 RTL laid out anew for a core clock of 1.2 GHz
+(833.3 ps) and a register clock of 600 MHz, at SS 0.63 V 100 C. Its
+function, ID (0x59530102), outline, ports, pins, pin order, bank
+placement, power grid and bump feed are those of 1.2, so the top can take
+either grade in the same slot. The sign-off run of 2.0 checks ports, pins,
+pin order and outline against the 1.2 DEF. Every figure of this section is
+from the working run of the grade (main at 28f1281, sign-off run of
+yuv_sampler-2.0) until the release run replaces it.
+
+14.1 Views
+----------
+
+The grade's views are written by ``make grade-views`` into
+``build/grade_2_0/views``, with the same files and names as Section 2.1,
+and the ones that the top reads are committed under ``views/1200``. The
+cell is ``yuv_sampler`` in both grades, so a top loads the views of one
+grade only. The grade's ``func.sdc`` holds its own clocks and budgets, and
+its ``shift.sdc`` is that of the 1.125 GHz grade. The read-back of
+Section 2.3 passes on the grade's views with these results.
+
+.. table::
+
+   ======  =============  ============
+   Corner  Setup (ps)     Hold (ps)
+   ======  =============  ============
+   SS      +44.4          +73.8
+   TT      +71.8          +49.8
+   FF      +87.2          +35.7
+   ======  =============  ============
+
+14.2 Clocks and insertion delay
+-------------------------------
+
+The register clock is written as 1666.6 ps, exactly twice the core
+period. The mean insertion delays of the grade's timing views differ from
+those of 1.3 (Section 4.2), because the grade's tree is built anew. A top
+that changes grade must move its spine advance by the difference, or the
+port budgets lose it (about 10 ps of setup or hold at each port).
+
+.. table::
+
+   =====  ======  ===========  ===========  ===============
+   Clock  Corner  1.3 (ps)     2.0 (ps)     2.0 range (ps)
+   =====  ======  ===========  ===========  ===============
+   clk    SS      216.5        226.4        214.4 to 242.2
+   aclk   SS      213.1        234.9        232.2 to 245.6
+   clk    TT      170.8        178.8        167.6 to 192.4
+   aclk   TT      163.7        180.6        178.5 to 189.0
+   clk    FF      147.0        153.7        142.6 to 166.5
+   aclk   FF      137.3        151.4        149.6 to 158.6
+   =====  ======  ===========  ===========  ===============
+
+The block's own clock report reads 253.1 ps of insertion and 31.3 ps of
+skew over both clocks at SS, and 170.2 ps and 23.9 ps at FF. The banks
+are clocked 42.6 to 60.9 ps ahead of their input registers at SS.
+
+14.3 Port budgets and slack
+---------------------------
+
+The budgets keep each port's share of its period (YUV Texture Sampler
+Specification, Section 11.2). The slack below is the block's own at its
+ports from the final database and the sign-off parasitics (``make
+port-report``), worst of setup at SS and hold at FF. The layout session
+reads output paths about 30 ps tighter than the sign-off command, which
+gives ``aresetn`` to ``axi_rvalid`` +40.4 ps at SS.
+
+.. table::
+
+   ================================  =======  ==========  ==========  =========
+   Ports                             Clock    func (ps)   Setup (ps)  Hold (ps)
+   ================================  =======  ==========  ==========  =========
+   ``probe_*`` inputs                clk      337.5       +24.7       +19.0
+   ``probe_ready``                   clk      337.5       +48.7       +40.6
+   ``fill_*`` inputs                 clk      412.5       +23.7       +19.9
+   ``fill_ready``                    clk      412.5       +20.5       +29.9
+   ``sample_ready``                  clk      375         +20.4       +29.1
+   ``sample_*`` outputs              clk      375         +24.9       +48.1
+   ``rst_n``                         clk      187.5       +20.5       +29.9
+   ``scan_in``                       clk      375         +180.1      +43.8
+   ``scan_out``                      clk      375         +36.5       +50.5
+   ``axi_*`` inputs                  aclk     750         +370.3      +15.9
+   ``axi_*`` outputs                 aclk     750         +4.7        +12.9
+   ``aresetn``                       aclk     750         +4.7        +12.9
+   ================================  =======  ==========  ==========  =========
+
+14.4 Power, drop and flavors
+----------------------------
+
+The workload test at 833.3 ps gives 71.56 mW at TT, of which 58.24 mW
+are the banks (estimate), against 68.83 mW for 1.2 at 888.9 ps. At equal
+energy a cycle the grade would read 72.0 mW. The static drop is 1.56 %
+(10.9 mV) on VDD and 1.51 % on VSS, so 0.44 % (3.1 mV) of the chip's 2 %
+is left for the package, the bumps and the chip grid, where 1.3 left
+0.51 %. The worst hold slack at FF is 7.0 ps, so about 1 to 3 ps remain
+when the chip is timed flat.
+
+The grade holds 24,154 placed cells, 1,586 of them hold cells and 297
+spare cells: 71.8 % RVT, 22.7 % LVT and 5.6 % SLVT. The top must read the
+RVT Liberty and layouts of the kit, as for 1.3.
 
