@@ -41,7 +41,7 @@ the sequencer's own loop have no end under 30 ps and are left out.
 
    ===========================  ========  =====  =====  ========  =====  ======  ===========  ======  ========
    Class                        WNS       Ends   Ends   TNS       Depth  Fanout  LVT / SLVT   Dist    Skew
-                                (ps)      < 0    < 30   (ps)                                 (um)    (ps)
+                                (ps)      < 0    < 30   (ps)                                  (um)    (ps)
    ===========================  ========  =====  =====  ========  =====  ======  ===========  ======  ========
    Sequencer to normalizer      -8.4      5      52     -23.1     19     34      7 / 13       84.2    -51.6
    Row filter                   -6.0      2      37     -9.4      27     3       5 / 23       8.5     -54.7
@@ -128,7 +128,8 @@ database had, but the grade starts at 4.2 ps on the flow's extraction.
 The grade's copy (``grade/1200/recover.tcl``) keeps the 15 ps floor for
 every flavor move and fails when the worst setup falls more than 1 ps
 under where the stage started, so paths already under the floor may not
-get worse. The second try (run grade-recovery) went through:
+get worse. The second try went through, and its sign-off run is
+signoff-2.0-working:
 
 .. code-block:: text
 
@@ -142,6 +143,41 @@ get worse. The second try (run grade-recovery) went through:
    Hold buffers of the final database: 1586 of 166554 instances
    SLVT 5.7 % of 23435 cells (limit 28.0 %)
 
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        19 of 19 items passed
+   PASS  faults       1 of 1 items passed
+   ERROR record       runs/signoff.csv has no row for yuv_sampler-2.0
+   figures: cell_area_um2=3702.7 power_mw=71.559 setup_slack_ns=0.013287
+            hold_slack_ns=0.006966
+   SIGNOFF FAIL yuv_sampler-2.0: 30 passed; failed: record
+
+The table below compares the two runs and 1.2.
+
+.. table::
+
+   ========================  ============  ==============  ==============
+   Figure                    1.2           first layout    recovery
+   ========================  ============  ==============  ==============
+   Setup slack, SS           -8.4 ps at    +11.1 ps        +13.3 ps
+                             833.3 ps
+   Hold slack, FF            +7.9 ps       +10.8 ps        +7.0 ps
+   Power (TT, workload)      68.83 mW at   72.11 mW        71.56 mW
+                             888.9 ps
+   Cell area                 3,738.6 um2   3,770.5 um2     3,702.7 um2
+   Hold cells                2,800         2,680           1,586
+   SLVT share                9.5 %         10.3 %          5.7 %
+   ========================  ============  ==============  ==============
+
+The power goal was then set to 72.0 mW, equal energy a cycle with 1.2
+(review finding R43), which the recovery meets and the first layout
+missed by 0.11 mW. The hold slack of 7.0 ps at FF leaves 1 to 3 ps for
+flat timing at the top, against 4.2 ps or more in 1.3.
+
+The measured classes on the grade's final database are read by ``make
+grade-classes`` in the release run (``runs/release_2_0.rst``).
+
 5 Faults met on the way
 =======================
 
@@ -153,7 +189,8 @@ get worse. The second try (run grade-recovery) went through:
   cell, and ``make release-defs`` holds the 1.0 to 1.3 DEFs to their
   release digests after the change.
 - A sub-make of the views target left out the grade's netlist and stage
-  order, so it laid out the 1.0 netlist in the grade's layout folder. It
+  order, so it laid out the 1.0 netlist in the grade's layout folder (run
+  grade-views-mixup). It
   was stopped before it reached the grade's final folder, every grade
   sub-make now gets the same full list of settings, and the grade's
   layout was built again from an empty folder.

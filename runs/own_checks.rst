@@ -87,6 +87,16 @@ The damage and what each check printed are listed below.
    frozen section (1.3)         a removal report that lists no cell              ``the reports list no removed cell``, exit 1
    changed cells (1.3)          an added-cell list with a name that the 1.3      ``nosuchcell ... is not in build/eco_1_3/final.def``,
                                 final DEF does not hold                          exit 1
+   spare report revision        the 2.0 final DEF with the read logic named as   all 16 bits reported as driving a gate outside
+   read logic (2.0)             ``u_reg_block.wdata_q``                          the read logic, ``Spare check failed``, exit 1
+   revision tie cells (2.0      the grade's first placement, which had lost      ``revision bit 0 lacks a tie cell``, exit 1
+   spare stage)                 every revision tie cell
+   hold cell limit (2.0)        the grade's first layout (2,680 hold cells)      ``2680 hold buffers, over the limit of 1600``,
+                                                                                 exit 1
+   views check periods (2.0)    the grade's views read with the 1.125 GHz        ``clock clk has a period of 833.300000, not
+                                periods                                          888.9 ps``, exit 1
+   recovery setup bound (2.0)   the grade's routed database through the 1.3      ``setup 4.1 ps or hold 7.4 ps misses the floor
+                                recovery stage, whose bound is 15 ps             or the guard``, exit 1
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

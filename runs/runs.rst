@@ -77,6 +77,12 @@ folder.
    release-1.3            c900320   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_3.rst``
    ci-1.3                 c900320   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
    ci-1.3-records         02d19c5   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_3.rst``
+   measure-1.2-at-1200    3ea1431   sign-off    -8.4    -35.7      +7.9      0         n/a    6,548       ``grade_1200.rst``
+   grade-first-layout     (none)    sign-off    +11.1   0          +10.8     0         0      6,580       ``grade_1200.rst``
+   grade-recovery-first   (none)    ECO         n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
+   signoff-2.0-working    (none)    sign-off    +13.3   0          +7.0      0         0      6,512       ``grade_1200.rst``
+   grade-views-mixup      (none)    route       n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
+   ci-2.0-first           28f1281   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
