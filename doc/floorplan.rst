@@ -784,6 +784,8 @@ floorplan, pins, bank placement, power grid, slice placement, scan and
 placement are the 1.0 stages of Sections 3 to 9 run unchanged on the
 grade's netlist, so the outline, pins and banks come out as in 1.2. Three
 things differ from the path that 1.2 took, each for a reason given below.
+The figures of this section are from the 2.0 release run
+(``runs/release_2_0.rst``).
 
 16.1 What differs from 1.2
 --------------------------

@@ -472,8 +472,9 @@ function, ID (0x59530102), outline, ports, pins, pin order, bank
 placement, power grid and bump feed are those of 1.2, so the top can take
 either grade in the same slot. The sign-off run of 2.0 checks ports, pins,
 pin order and outline against the 1.2 DEF. Every figure of this section is
-from the working run of the grade (main at 28f1281, sign-off run of
-yuv_sampler-2.0) until the release run replaces it.
+from the 2.0 release run (clean clone of commit 7c81aa8,
+``runs/release_2_0.rst``), whose final database equals that of the
+working run byte for byte.
 
 14.1 Views
 ----------

@@ -62,3 +62,20 @@ yuv_sampler-1.3,setup_slack_ns,0.015932
 yuv_sampler-1.3,synth_cells,19570
 yuv_sampler-1.3,timed_endpoints,19296
 yuv_sampler-1.3,wire_length_um,205246
+yuv_sampler-2.0,bench_id_revision,258
+yuv_sampler-2.0,bench_probe_interval_cycles,6
+yuv_sampler-2.0,bench_probe_latency_cycles,19
+yuv_sampler-2.0,bench_status_fill_idle_edges,3
+yuv_sampler-2.0,bench_status_idle_edges,2
+yuv_sampler-2.0,cell_area_um2,3702.68
+yuv_sampler-2.0,core_area_um2,11064.9
+yuv_sampler-2.0,die_area_um2,12017.7
+yuv_sampler-2.0,excepted_endpoints,0
+yuv_sampler-2.0,exceptions,2
+yuv_sampler-2.0,hold_slack_ns,0.006966
+yuv_sampler-2.0,period_ns,0.8333
+yuv_sampler-2.0,power_mw,71.5594
+yuv_sampler-2.0,setup_slack_ns,0.013287
+yuv_sampler-2.0,synth_cells,19954
+yuv_sampler-2.0,timed_endpoints,19296
+yuv_sampler-2.0,wire_length_um,203956

@@ -166,12 +166,12 @@ puts $report "Corner $corner, mode $mode, constraints $sdc, parasitics $spef"
 
 foreach kind {max min} {
     set check [expr {$kind eq "max" ? "setup" : "hold"}]
-    # one path a group, so the worst of every group is read
-    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $kind -group_path_count 1] {
-        get_property $path slack
-    }]]
+    # The worst of the listed ends, or of one path a group where none is
+    # under the margin
     set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack]
+    set listed [expr {[llength $paths] ? $paths : [find_timing_paths -path_delay $kind -group_path_count 1]}]
+    set overall [tcl::mathfunc::min {*}[lmap path $listed {get_property $path slack}]]
     set classes [dict create]
     foreach path $paths {
         set class [classify [owner [get_property $path startpoint]] [owner [get_property $path endpoint]]]
@@ -191,7 +191,7 @@ foreach kind {max min} {
     puts $report ""
     set failing [llength [lsearch -all -inline -not [lmap path $paths {expr {[get_property $path slack] < 0}}] 0]]
     puts $report [format "%s: worst slack %.1f ps, %d failing endpoints, %d under %.0f ps" \
-        $check $worst $failing [llength $paths] $margin]
+        $check $overall $failing [llength $paths] $margin]
     puts $report [format "%-28s %9s %6s %6s %10s %6s %6s %5s %5s %5s %8s %7s  %s" \
         Class "WNS (ps)" Ends "Near" "TNS (ps)" Depth Fanout LVT SLVT RVT "Dist um" "Skew" "Worst path"]
     foreach class [lsort [dict keys $classes]] {
