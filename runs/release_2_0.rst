@@ -180,3 +180,12 @@ estimates.
 ``runs/final_2_0.png`` is the grade's final database from the release run:
 banks in grey, registers in blue, the scripted lane registers in red,
 clock gates in yellow and the pins in black.
+
+8 Continuous integration
+========================
+
+``.ci/run`` passed on a clean clone of c1c2e2c (the record commit and the
+README's release row) in 4 minutes 8 seconds, with the grade's synthesis,
+placement, early sign-off run and own checks on its placed DEF, and on a
+clean clone of 28f1281 in 4 minutes 35 seconds.
+

@@ -84,6 +84,7 @@ folder.
    grade-views-mixup      (none)    route       n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
    ci-2.0-first           28f1281   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
    release-2.0            7c81aa8   sign-off    +13.3   0          +7.0      0         0      6,512       ``release_2_0.rst``
+   ci-2.0                 c1c2e2c   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_2_0.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
