@@ -58,8 +58,10 @@ endef
 
 # Spare clusters go in after placement and before the tree. The rule
 # serves the sub-make, whose LAYOUT_DIR is the grade's.
+ifeq ($(LAYOUT_DIR),$(GRADE_FLOW))
 $(LAYOUT_DIR)/spares.odb: $(LAYOUT_DIR)/place.odb $(call layout_sum,$(GRADE_SRC)/spares.tcl) $(layout_common)
 	$(call grade_stage,spares,$(LAYOUT_DIR))
+endif
 
 # ----------------------------------------------------------------------------
 # Entry points

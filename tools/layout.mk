@@ -8,6 +8,9 @@ LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_CORE    ?= 133.056 83.16
 LAYOUT_CTS_START ?= place
+# A folder whose stage scripts stand in for those of flow/ of the same
+# name, such as a derivative's own floorplan and pins; empty for none
+LAYOUT_STAGES  ?=
 FLOW_HOME      ?= /opt/orfs/flow
 
 export FLOW_HOME
@@ -39,13 +42,16 @@ layout-force:
 # Stages
 # ----------------------------------------------------------------------------
 
+# Script of a stage: the stand-in folder's where it has one
+layout_script = $(if $(and $(LAYOUT_STAGES),$(wildcard $(LAYOUT_STAGES)/$(1).tcl)),$(LAYOUT_STAGES)/$(1).tcl,flow/$(1).tcl)
+
 # One run of the place and route tool on a stage script, with its log
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
 	if BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) CORE_SIZE="$(LAYOUT_CORE)" SDC_FILE=$(LAYOUT_SDC) \
-	   CTS_START=$(LAYOUT_CTS_START) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl \
+	   CTS_START=$(LAYOUT_CTS_START) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(call layout_script,$(1)) \
 	   > $(LAYOUT_DIR)/$(1).log 2>&1; then \
 	    echo "layout: $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
@@ -57,24 +63,24 @@ endef
 
 layout_common = $(call layout_sum,flow/setup.tcl $(LAYOUT_SDC))
 
-$(LAYOUT_DIR)/floorplan.odb: $(call layout_sum,flow/floorplan.tcl $(LAYOUT_NETLIST)) $(layout_common) \
+$(LAYOUT_DIR)/floorplan.odb: $(call layout_sum,$(call layout_script,floorplan) $(LAYOUT_NETLIST)) $(layout_common) \
 		$(LAYOUT_DIR)/sums/core_size
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/floorplan.odb $(call layout_sum,flow/pins.tcl) $(layout_common)
+$(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/floorplan.odb $(call layout_sum,$(call layout_script,pins)) $(layout_common)
 	$(call layout_stage,pins)
 
-$(LAYOUT_DIR)/power_grid.odb: $(LAYOUT_DIR)/pins.odb $(call layout_sum,flow/power_grid.tcl) $(layout_common)
+$(LAYOUT_DIR)/power_grid.odb: $(LAYOUT_DIR)/pins.odb $(call layout_sum,$(call layout_script,power_grid)) $(layout_common)
 	$(call layout_stage,power_grid)
 
 $(LAYOUT_DIR)/slice_placement.odb: $(LAYOUT_DIR)/power_grid.odb \
-		$(call layout_sum,flow/slice_placement.tcl) $(layout_common)
+		$(call layout_sum,$(call layout_script,slice_placement)) $(layout_common)
 	$(call layout_stage,slice_placement)
 
-$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/slice_placement.odb $(call layout_sum,flow/scan.tcl) $(layout_common)
+$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/slice_placement.odb $(call layout_sum,$(call layout_script,scan)) $(layout_common)
 	$(call layout_stage,scan)
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/scan.odb $(call layout_sum,flow/place.tcl) $(layout_common)
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/scan.odb $(call layout_sum,$(call layout_script,place)) $(layout_common)
 	$(call layout_stage,place)
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/picture.py)
@@ -83,18 +89,18 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/picture
 	    -rd slots=$(LAYOUT_DIR)/slice_slots.txt \
 	    -rd out=$@
 
-$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/$(LAYOUT_CTS_START).odb $(call layout_sum,flow/clock_tree.tcl) \
+$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/$(LAYOUT_CTS_START).odb $(call layout_sum,$(call layout_script,clock_tree)) \
 		$(layout_common)
 	$(call layout_stage,clock_tree)
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call layout_sum,flow/route.tcl) $(layout_common)
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call layout_sum,$(call layout_script,route)) $(layout_common)
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(call layout_sum,flow/eco.tcl) $(layout_common)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(call layout_sum,$(call layout_script,eco)) $(layout_common)
 	$(call layout_stage,eco)
 
 # The finish stage writes final.odb, final.def and final.v.
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call layout_sum,flow/finish.tcl) $(layout_common)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call layout_sum,$(call layout_script,finish)) $(layout_common)
 	$(call layout_stage,finish)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
@@ -264,7 +270,7 @@ $(VIEWS_DIR)/shift.sdc: $(call layout_sum,constraints/shift.sdc)
 	$(call views_stamp,constraints/shift.sdc,$@)
 
 # The slice placement script and the slots it gave, for the top's own runs
-$(VIEWS_DIR)/slice_placement.tcl: $(call layout_sum,flow/slice_placement.tcl)
+$(VIEWS_DIR)/slice_placement.tcl: $(call layout_sum,$(call layout_script,slice_placement))
 	@mkdir -p $(VIEWS_DIR)
 	$(call views_stamp,flow/slice_placement.tcl,$@)
 
