@@ -22,7 +22,7 @@ set instance sampler
 
 set corner_liberty_files [lmap file $liberty_files {string map [list _SS_ _${corner}_] $file}]
 
-foreach file [list $design.lef ${design}_$corner.lib func.sdc] {
+foreach file [list $design.lef ${design}_$corner.lib $design.v ${design}_$corner.spef func.sdc shift.sdc] {
     if {![file readable $view_dir/$file]} {
         error "no view $view_dir/$file"
     }
@@ -43,6 +43,17 @@ proc fail_on {args} {
     if {$faults ne {}} {
         error [join $faults \n]
     }
+}
+
+# Lines of a hand-off SDC, which must be resolved and so read without
+# the sign-off helpers
+proc read_constraints {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    fail_on [lsearch -all -inline -regexp $lines {^\s*source\s|at_mean_arrival|mean_clock_arrival}] \
+        "unresolved lines in $path"
+    return $lines
 }
 
 # ============================================================================
@@ -219,18 +230,16 @@ puts [format "%-24s %d placed" "Top pins" [llength [$block getBTerms]]]
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The block's func.sdc counts its port delays from the mean arrival of the
-# built clock tree. At the top the clocks are ideal, so at_mean_arrival
-# names the clock alone. The block's derates are left out because its
-# timing model already carries them.
-proc at_mean_arrival {clock} {
-    return [list -clock $clock]
+# The block's derates are left out because its timing model already
+# carries them. The reference pins of the port delays are inside the
+# block, so they are removed, and the delays count from the ideal clocks
+# of the top, to which the model adds the block's insertion.
+set kept {}
+foreach line [read_constraints $view_dir/func.sdc] {
+    if {![regexp {^\s*(set_timing_derate|current_design)\s} $line]} {
+        lappend kept [regsub -all {\s+-reference_pin\s+\[get_pins \{[^\}]*\}\]} $line {}]
+    }
 }
-
-set source_file [open $view_dir/func.sdc]
-set lines [split [read $source_file] \n]
-close $source_file
-set kept [lsearch -all -inline -not -regexp $lines {^\s*(source|set_timing_derate)\s}]
 set top_sdc $build_dir/chip_top_$corner.sdc
 set sdc_out [open $top_sdc w]
 puts $sdc_out [join $kept \n]
@@ -340,6 +349,95 @@ if {$unconstrained_endpoints > 0} {
 puts "Top ($corner) took [stage_time $start]"
 
 # ============================================================================
+# Constraints on the block netlist
+# ============================================================================
+
+set start [clock milliseconds]
+
+# Port delays of an SDC as {port {direction,side clock}}. A delay without
+# -min or -max sets both sides.
+proc port_delays {lines} {
+    set delays [dict create]
+    foreach line $lines {
+        if {![regexp {^\s*set_(input|output)_delay\s+(.*)\[get_ports \{([^\}]*)\}\]\s*$} $line -> direction options ports]
+            || ![regexp {\-clock\s+\[get_clocks \{([^\}]+)\}\]} $options -> clock]} {
+            continue
+        }
+        set sides [lmap side [regexp -all -inline {\-(?:min|max)\M} $options] {string trimleft $side -}]
+        if {$sides eq {}} {
+            set sides {min max}
+        }
+        foreach port $ports {
+            foreach side $sides {
+                dict set delays $port $direction,$side $clock
+            }
+        }
+    }
+    return $delays
+}
+
+# The netlist is linked anew for each mode, because the port delays of
+# one mode cannot be replaced by those of the other once they have a
+# reference pin.
+puts [format "%-24s %-10s %10s %10s %8s %10s" Constraints Corner Ports "Ref. pins" Setup Hold]
+foreach mode {func shift} {
+    set lines [read_constraints $view_dir/$mode.sdc]
+
+    ord::clear
+    foreach file $corner_liberty_files {
+        read_liberty $file
+    }
+    read_verilog $view_dir/$design.v
+    link_design $design
+
+    set delays  [port_delays $lines]
+    set missing {}
+    set ports   0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {clk aclk}} {
+            continue
+        }
+        incr ports
+        set direction [get_property $port direction]
+        foreach side {min max} {
+            if {![dict exists $delays $name $direction,$side]} {
+                lappend missing "$name ($direction $side)"
+            }
+        }
+    }
+
+    set references [lsort -unique [lmap {match pin} [regexp -all -inline \
+        {\-reference_pin\s+\[get_pins \{([^\}]*)\}\]} [join $lines \n]] {set pin}]]
+    set absent {}
+    foreach pin $references {
+        if {[get_pins -quiet $pin] eq ""} {
+            lappend absent $pin
+        }
+    }
+    fail_on \
+        $missing "port delays missing from $mode.sdc" \
+        $absent  "reference pins of $mode.sdc missing from $design.v"
+
+    read_sdc $view_dir/$mode.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $view_dir/${design}_$corner.spef
+
+    set slack {}
+    foreach side {max min} {
+        with_output_to_variable text [list report_worst_slack -$side -digits 1]
+        if {![regexp {worst slack \S+ ([-0-9.]+)} $text -> worst]} {
+            error "report_worst_slack -$side gave no slack for $mode.sdc:\n$text"
+        }
+        lappend slack $worst
+    }
+    puts [format "%-24s %-10s %10d %10d %8.1f %10.1f" "Constraints $mode.sdc" $corner \
+        $ports [llength $references] {*}$slack]
+}
+
+puts "Constraints ($corner) took [stage_time $start]"
+
+# ============================================================================
 # Block netlist and parasitics
 # ============================================================================
 
@@ -350,7 +448,7 @@ if {$corner ne "SS"} {
 }
 set start [clock milliseconds]
 
-foreach file [list $design.v ${design}_SS.spef ${design}_TT.spef ${design}_FF.spef] {
+foreach file [list ${design}_TT.spef ${design}_FF.spef] {
     if {![file readable $view_dir/$file]} {
         error "no view $view_dir/$file"
     }
