@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
 CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml \
-           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_2_0.toml
+           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_2_0.toml signoff/yuv_sampler_3_0.toml
 LATEST  := signoff/yuv_sampler_1_3.toml
 SIGNOFF := signoff
 JOBS    ?= 6
@@ -14,7 +14,7 @@ JOBS    ?= 6
 LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_3
 
-.PHONY: all ci model-check bench mutants early grade-early floorplan-check slice-check vt-check equivalence final-checks \
+.PHONY: all ci model-check bench mutants early grade-early tall-early floorplan-check slice-check vt-check equivalence final-checks \
         level-checks release-defs cones-1.2 drc-windows signoff clean
 .DELETE_ON_ERROR:
 
@@ -82,12 +82,20 @@ grade-early: grade-place
 	python3 checks/slice_placement.py --def $(GRADE_FLOW)/place.def --slots $(GRADE_FLOW)/slice_slots.txt
 	python3 checks/vt_share.py --def $(GRADE_FLOW)/place.def
 
+# The tall derivative's placement, with its own outline and pin sides
+tall-early: tall-place
+	$(SIGNOFF) run signoff/yuv_sampler_3_0.toml --early $(TALL_FLOW)/place.def --out $(BUILD)/signoff/early_3_0 -j $(JOBS)
+	python3 checks/floorplan_check.py --def $(TALL_FLOW)/place.def --floorplan-def $(TALL_FLOW)/floorplan.def \
+	  --chains $(TALL_FLOW)/scan_chains.txt --setup tall/floorplan.tcl flow/setup.tcl --settings $(TALL_SETTINGS)
+	python3 checks/slice_placement.py --def $(TALL_FLOW)/place.def --slots $(TALL_FLOW)/slice_slots.txt
+	python3 checks/vt_share.py --def $(TALL_FLOW)/place.def
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: model-check bench mutants synth layout equivalence early floorplan-check slice-check vt-check xprop scan-shift \
-    grade-early
+    grade-early tall-early
 	$(MAKE) -C $(ECO_1_1_DIR)/src xprop
 	$(MAKE) -C $(ECO_1_2_DIR)/src xprop
 
@@ -102,10 +110,11 @@ CHECK_DIR  ?= $(LAYOUT_DIR)
 CHECK_TREE ?= .
 SPARES     ?= 0
 VT_FLAGS   ?=
+FLOORPLAN_FLAGS ?= --setup flow/floorplan.tcl flow/setup.tcl
 
 level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 	python3 checks/floorplan_check.py --def $(CHECK_DIR)/final.def --floorplan-def $(CHECK_DIR)/floorplan.def \
-	  --chains $(CHECK_DIR)/scan_chains.txt --setup flow/floorplan.tcl flow/setup.tcl
+	  --chains $(CHECK_DIR)/scan_chains.txt $(FLOORPLAN_FLAGS)
 	python3 checks/slice_placement.py --def $(CHECK_DIR)/final.def --slots $(CHECK_DIR)/slice_slots.txt
 	python3 checks/vt_share.py --def $(CHECK_DIR)/final.def $(VT_FLAGS)
 	if [ "$(SPARES)" = 1 ]; then \
@@ -159,8 +168,8 @@ cones-1.2: $(ECO_1_1_DIR)/final.v $(ECO_1_2_DIR)/final.v
 	@grep -q '^Changed in form only *0,' $(CONES_1_2).txt \
 	  || { echo "cones: endpoints outside the patch changed in form"; exit 1; }
 
-# Each release's own checks, the power breakdown of 1.2, 1.3 and 2.0, and
-# the views of 1.3 and of the 1.2 GHz grade
+# Each release's own checks, the power breakdown of 1.2, 1.3, 2.0 and 3.0,
+# and the views of 1.3, of the 1.2 GHz grade and of the tall derivative
 final-checks:
 	@status=0; \
 	$(MAKE) release-defs || status=1; \
@@ -190,17 +199,26 @@ final-checks:
 	$(MAKE) power-breakdown FINAL_DIR=$(GRADE_DIR) LAYOUT_SDC=$(GRADE_SDC) POWER_RUN=$(BUILD)/signoff/yuv_sampler-2.0 \
 	  || status=1; \
 	$(MAKE) grade-views-check || status=1; \
+	echo "checks: release 3.0"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(TALL_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
+	  FLOORPLAN_FLAGS="--setup tall/floorplan.tcl flow/setup.tcl --settings $(TALL_SETTINGS)" \
+	  SPARE_FLAGS="--revision 0x0102 --read-ends u_reg_block.rdata_q" || status=1; \
+	$(MAKE) hold-report FINAL_DIR=$(TALL_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-3.0/parasitics HOLD_LIMIT=1600 \
+	  || status=1; \
+	$(MAKE) power-breakdown FINAL_DIR=$(TALL_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-3.0 || status=1; \
+	$(MAKE) tall-views-check || status=1; \
 	exit $$status
 
 # Every level from the committed files: release 1.0 to GDS, the changes of
-# 1.1 to 1.3 on the databases before them, the 1.2 GHz grade from
-# synthesis to GDS, the views of 1.3 and of the grade, the sign-off
+# 1.1 to 1.3 on the databases before them, the 1.2 GHz grade and the tall
+# derivative from synthesis to GDS, the views of 1.3, the grade and the
+# derivative, the sign-off
 # command on each release's configuration and the own checks.
 # Each part runs even when one before it fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff:
 	@status=0; \
-	$(MAKE) synth layout-final eco-final views grade-2.0 grade-views || status=1; \
+	$(MAKE) synth layout-final eco-final views grade-2.0 grade-views tall-3.0 tall-views || status=1; \
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run $$config -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \

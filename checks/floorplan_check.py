@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import json
 import os
 import re
 import sys
@@ -29,6 +30,27 @@ EDGES = [
     ("rst_n", "south"),
     ("aresetn", "south"),
 ]
+DIE_AREA_UM2 = None
+LONE_BANK_END = "east"
+
+
+# A derivative's settings file replaces the targets above: its outline
+# (aspect as height over width, with a tolerance in percent), utilization,
+# die area window, pin sides and the end of a tier where the lone bank
+# stands.
+def apply_settings(path):
+    global ASPECT, ASPECT_TOLERANCE, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, EDGES, DIE_AREA_UM2
+    global LONE_BANK_END, SOUTH_WEST_END, CORNER_UM
+    settings = json.loads(Path(path).read_text())
+    ASPECT = 1.0 / settings["aspect_height_over_width"]
+    ASPECT_TOLERANCE = ASPECT * settings["aspect_tolerance_pct"] / 100.0
+    UTILIZATION_PCT = settings["utilization_pct"]
+    UTILIZATION_TOLERANCE_PCT = settings["utilization_tolerance_pct"]
+    DIE_AREA_UM2 = tuple(settings["die_area_um2"])
+    EDGES = list(settings["edges"].items())
+    LONE_BANK_END = settings["lone_bank_end"]
+    SOUTH_WEST_END = settings["south_west_end"]
+    CORNER_UM = settings["clock_corner_um"]
 
 # ----------------------------------------------------------------------------
 # DEF and LEF reading
@@ -113,7 +135,12 @@ def check_outline(units, die, rows, components, sizes, results):
     height = core_y1 - core_y0
     aspect = width / height
     results.append(("floorplan_aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                    f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT})"))
+                    f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (target {ASPECT:.3f} "
+                    f"within {ASPECT_TOLERANCE:.3f})"))
+    if DIE_AREA_UM2:
+        die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+        results.append(("floorplan_die_area", DIE_AREA_UM2[0] <= die_area <= DIE_AREA_UM2[1],
+                        f"die {die_area:.0f} um2 (window {DIE_AREA_UM2[0]} to {DIE_AREA_UM2[1]} um2)"))
 
     cell_area = 0.0
     macro_area = 0.0
@@ -190,8 +217,10 @@ def check_macros(units, components, sizes, core, results):
                         problems.append(f"back-to-back banks {left[3]} and {right[3]} stand {gap:.2f} um apart")
                 else:
                     problems.append(f"banks {left[3]} ({left[2]}) and {right[3]} ({right[2]}) face one way")
-            if tier[-1][2] not in ("FN", "S"):
+            if LONE_BANK_END == "east" and tier[-1][2] not in ("FN", "S"):
                 problems.append(f"{tier[-1][3]} at the east end faces west")
+            if LONE_BANK_END == "west" and tier[0][2] not in ("N", "FS"):
+                problems.append(f"{tier[0][3]} at the west end faces east")
         if len(channels) != 4:
             problems.append(f"{len(channels)} pin channels, not 4")
     results.append(("floorplan_macros", not problems,
@@ -323,7 +352,10 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--setup", nargs="+", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--settings", help="a derivative's outline and pin settings (JSON)")
     args = parser.parse_args()
+    if args.settings:
+        apply_settings(args.settings)
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     sizes = read_lef_sizes([str(path) for path in sorted(platform.glob("*.lef"))])
