@@ -164,3 +164,26 @@ tall-compare-one:
 .PHONY: tall-ir
 tall-ir: $(TALL_NETLIST)
 	@$(call tall_layout,$(TALL_FLOW)) ir IR_DIR=$(TALL_DIR)/ir IR_SOURCES=signoff/yuv_sampler_3_0.power.toml
+
+# ----------------------------------------------------------------------------
+# Endpoints by class
+# ----------------------------------------------------------------------------
+
+# The class report of the 1.2 GHz grade on the derivative's final database,
+# with the derivative's constraints and the parasitics of its sign-off run
+TALL_CLASSES := $(TALL_DIR)/classes
+
+.PHONY: tall-classes
+tall-classes: $(TALL_DIR)/final.odb
+	@mkdir -p $(TALL_CLASSES)
+	@for corner in SS FF; do \
+	    for mode in func shift; do \
+	        sdc=$$([ $$mode = func ] && echo $(TALL_SDC) || echo constraints/shift.sdc); \
+	        MEASURE_DATABASE=$(TALL_DIR)/final.odb MEASURE_SPEF=$(BUILD)/signoff/yuv_sampler-3.0/parasitics/$$corner.spef \
+	        MEASURE_SDC=$$sdc MEASURE_CORNER=$$corner MEASURE_MODE=$$mode \
+	        MEASURE_OUT=$(TALL_CLASSES)/$${mode}_$$corner.txt BUILD_DIR=$(TALL_CLASSES) \
+	        laypnr -threads $(LAYOUT_THREADS) -no_splash -exit grade/1200/measure.tcl \
+	        > $(TALL_CLASSES)/$${mode}_$$corner.log 2>&1 || { tail -20 $(TALL_CLASSES)/$${mode}_$$corner.log; exit 1; }; \
+	        sed -n '/^setup:/,/^$$/p; /^hold:/,/^$$/p' $(TALL_CLASSES)/$${mode}_$$corner.txt; \
+	    done; \
+	done
