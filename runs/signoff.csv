@@ -79,3 +79,20 @@ yuv_sampler-2.0,setup_slack_ns,0.013287
 yuv_sampler-2.0,synth_cells,19954
 yuv_sampler-2.0,timed_endpoints,19296
 yuv_sampler-2.0,wire_length_um,203956
+yuv_sampler-3.0,bench_id_revision,258
+yuv_sampler-3.0,bench_probe_interval_cycles,6
+yuv_sampler-3.0,bench_probe_latency_cycles,19
+yuv_sampler-3.0,bench_status_fill_idle_edges,3
+yuv_sampler-3.0,bench_status_idle_edges,2
+yuv_sampler-3.0,cell_area_um2,3673.87
+yuv_sampler-3.0,core_area_um2,11018.3
+yuv_sampler-3.0,die_area_um2,11969.1
+yuv_sampler-3.0,excepted_endpoints,0
+yuv_sampler-3.0,exceptions,2
+yuv_sampler-3.0,hold_slack_ns,0.011672
+yuv_sampler-3.0,period_ns,0.8889
+yuv_sampler-3.0,power_mw,67.9446
+yuv_sampler-3.0,setup_slack_ns,0.019636
+yuv_sampler-3.0,synth_cells,19665
+yuv_sampler-3.0,timed_endpoints,19296
+yuv_sampler-3.0,wire_length_um,190871

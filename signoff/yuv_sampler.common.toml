@@ -84,17 +84,3 @@ names  = ["axi_wdata[7]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "ax
           "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
           "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
 reason = "reserved register bits, which ignore writes"
-
-# ----------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "core_width_um"
-min    = 133.05
-max    = 133.06
-
-[[goal]]
-figure = "core_height_um"
-min    = 83.15
-max    = 83.17

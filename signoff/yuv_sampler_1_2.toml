@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml",
+           "signoff/yuv_sampler.outline_wide.toml",
            "signoff/yuv_sampler.grade_1125.toml"]
 name    = "yuv_sampler-1.2"
 design  = "eco/1.2/design.json"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/yuv_sampler_1200.limits.toml", "signoff/yuv_sampler.power.toml", "signoff/yuv_sampler.common.toml",
+           "signoff/yuv_sampler.outline_wide.toml",
            "signoff/yuv_sampler.grade_1200.toml"]
 name    = "yuv_sampler-2.0"
 design  = "grade/1200/design.json"

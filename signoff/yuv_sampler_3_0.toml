@@ -46,6 +46,17 @@ figure = "bench_probe_latency_cycles"
 min    = 19
 max    = 19
 
+# The tall outline of the derivative's settings
+[[goal]]
+figure = "core_width_um"
+min    = 82.94
+max    = 82.95
+
+[[goal]]
+figure = "core_height_um"
+min    = 132.83
+max    = 132.85
+
 # Kept for the 4 to 6 ps that flat timing at the top takes
 [[goal]]
 figure = "hold_slack_ns"
@@ -70,11 +81,14 @@ name  = "renamed_port"
 build = "python3 tall/faults/damage_def.py --rename sample_valid build/tall_3_0/final.def"
 fails = "frozen"
 
-# The outline grown past the locked window must fail the die area goal.
+# The sample pins moved to the west edge must fail the own floorplan check,
+# which takes the pin sides from the derivative's settings.
 [[fault]]
-name  = "grown_outline"
-build = "python3 tall/faults/damage_def.py --grow 6.0 build/tall_3_0/final.def"
-fails = "goals"
+name    = "sample_pins_west"
+build   = "python3 tall/faults/damage_def.py --to-west sample_ build/tall_3_0/final.def"
+command = "python3 checks/floorplan_check.py --def build/tall_3_0/final.def --floorplan-def build/tall_3_0/floorplan.def --chains build/tall_3_0/scan_chains.txt --setup tall/floorplan.tcl flow/setup.tcl --settings tall/settings.json"
+says    = "pins misplaced"
+needs   = ["build/tall_3_0/floorplan.def", "build/tall_3_0/scan_chains.txt"]
 
 # ----------------------------------------------------------------------------
 # Views that integration reads, committed and rebuilt by make tall-views

@@ -112,11 +112,15 @@ puts [format "Utilization      %9.1f %%" \
 #          end facing east: the probe side's logic has the rows under the
 #          array, the bank block is nearest the probe pins
 # centred  in the middle, with a column of rows on each side, the lone bank
-#          at the east end facing east
+#          at the east end facing east (the chosen arrangement)
 # east     flush with the east edge, the lone bank at the west end facing
 #          west into a column of rows along the probe edge that holds the
 #          probe queue and the sequencer beside the banks they address
-set arrangement east
+#
+# East gave the shortest wires, but its north-east bank stands in the die's
+# corner, 40 um from the nearest VDD bumps, and read 2.2 % of static drop
+# at sign-off. Centred keeps every bank within about 33 um of a VDD bump.
+set arrangement centred
 if {[info exists ::env(BANK_ARRANGEMENT)] && $::env(BANK_ARRANGEMENT) ne ""} {
     set arrangement $::env(BANK_ARRANGEMENT)
 }

@@ -3,8 +3,9 @@
 # damage_def.py    Deliberate test bugs planted in a built DEF
 # ============================================================================
 
-# deliberate test bug: renames a port or grows the die area of a DEF, so
-# that sign-off's interface check or die area goal must fail on it.
+# deliberate test bug: renames a port of a DEF, or moves the pins of a port
+# to the west edge, so that sign-off's interface check or the own
+# floorplan check must fail on it.
 
 import argparse
 import re
@@ -16,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--rename", help="port to rename")
-    parser.add_argument("--grow", type=float, help="um added to the die's width and height")
+    parser.add_argument("--to-west", help="port prefix whose pins move to the west edge")
     args = parser.parse_args()
     path = Path(args.def_file)
     text = path.read_text()
@@ -26,14 +27,18 @@ def main():
         if count == 0:
             sys.exit(f"damage_def: no port {args.rename} in {path}")
 
-    if args.grow is not None:
-        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
-        if not match:
-            sys.exit(f"damage_def: no DIEAREA in {path}")
-        x0, y0, x1, y1 = (int(value) for value in match.groups())
-        step = round(args.grow * units)
-        text = text.replace(match.group(0), f"DIEAREA ( {x0} {y0} ) ( {x1 + step} {y1 + step} ) ;")
+    if args.to_west:
+        moved = 0
+
+        def to_west(match):
+            nonlocal moved
+            moved += 1
+            return match.group(1) + "( 240 " + match.group(3) + " )"
+
+        pattern = rf"(- {re.escape(args.to_west)}\S* \+ NET .*?\+ (?:PLACED|FIXED) )\( (-?\d+) (-?\d+) \)"
+        text = re.sub(pattern, to_west, text, flags=re.S)
+        if moved == 0:
+            sys.exit(f"damage_def: no pins of {args.to_west} in {path}")
 
     path.write_text(text)
 
