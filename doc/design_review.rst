@@ -289,6 +289,65 @@ grade's constraints and the records of 1.2 and 1.3.
          output's required time from the early arrival
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.8 Release 3.0, the tall derivative
+------------------------------------
+
+The plan of release 3.0 (the 1.2 function at the 1.125 GHz grade's clocks
+in a tall outline of 82.944 x 132.84 um, its bank arrangement, regions,
+pins and spare centres, and the shared stages from the power grid to the
+recovery) was reviewed once before its first full layout run. The review
+read the plan against the requirements and the records of 1.2, 1.3 and
+2.0, and worked each case on the comparison's databases. The east
+arrangement's placed database was also taken through the spare and clock
+tree stages in a review folder of its own, and the figures below marked as
+the tree stage's come from that run, on estimated wires.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R48   The spare stage takes the sequencer's two clusters from    high      The sequencer's centres are chosen on its registers   Spare report at the spare stage of the first full
+         the means of its halves, (16.4, 31.4) and (26.4, 66.0)               by the report's own measure, each one where it        run and on its final DEF (sequencer share, fails
+         um, while its 831 registers spread from y 14.0 to 127.7              covers the most registers not yet covered, and the    under 75 %)
+         um. On the east comparison database the spare report                 stage fails under 75 %. The cluster count and mix
+         gives 61.7 % within 15 um, against 75 %                              stay those of 1.1
+   R49   The four regions run to the core's east edge (x 85.094 of  medium    A column of 3.24 um of free rows is kept between the  ``make port-report`` and sign-off ``slack`` of
+         85.104 um), so the 22 sample pins at y 24.3 to 34.5 um               regions and the east edge for the port buffers and    the sample outputs in the first full run
+         face the normalizer and accumulator and have no free rows            hold cells of the sample pins, as R12 keeps beside
+         beside them. The placer put their port buffers 57 to 73              the banks. The regions keep 60 % density and grow
+         um from the pins (``sample_tag[12]`` at x 35.5 um,                   about 5 % in height
+         ``sample_valid`` at x 20.0 um)
+   R50   The arrangement was ranked on setup with ideal clocks,     medium    The choice rests on what the tree does not change:    Clock tree stage and sign-off ``slack`` and
+         where east leads centred by 9.7 ps, less than the 30 ps              the wire length (224,483 against 229,737 um) and the  ``clocks`` of the first full run
+         that a tree under its tap may place between two ends and             longest read data wire (107.8 against 118.3 um). The
+         the 41 ps by which 2.0's worst path was captured early.              record gives the tree stage's figures beside the
+         The tree stage run on the east database left 3.2 ps                  table, and no arrangement is judged on ideal-clock
+         before repair (``chroma_setup_q[40]``) and 23.2 ps after             slack
+         it, at SS
+   R51   The comparison's table was written empty (0 bytes), so     low       The table is written again from the logs, and the     ``make tall-compare``; the record of release 3.0
+         the plan's figures had no file behind them. Run again                record quotes it with the hold column
+         from the three folders' logs and DEFs, the comparison
+         script gives the same figures and a hold WNS of 13.9 ps
+         for each arrangement
+   R52   The sequencer's registers spread 65 um across (x 5.5 to    low       Kept: the sequencer paths met setup after the tree    Sign-off ``slack`` of the first full run
+         70.6 um), so they do not stand in the 15 um column along             (R50), and the centred arrangement's 5.8 um gain      (sequencer class)
+         the probe edge that the floorplan gives them, and the                does not make up for its longer read wires. The
+         mean distance to a bank pin edge is 85.0 um against 79.2             floorplan text is corrected to say that the column
+         um for centred                                                       holds the probe queue and part of the sequencer
+   R53   The floorplan document describes the wide outline alone:   low       A section for the derivative gives its outline,       YUV Sampler Floorplan, derivative section; this
+         regions in the east strip, probe pins at y 4.1 to 83.3               arrangement, region bands, pin spans and bank clock   review of the documents
+         um, and a bank clock buffer for the east bank of each                buffers (two lone banks facing west, six buffers)
+         tier, where the derivative's lone banks stand at the west
+         end
+   R54   Found by the first full run of the east arrangement: the   high      The bank block is centred. Every bank then stands     Sign-off ``ir`` of the centred layout (1.69 % on
+         north-east bank stands in the die's corner, 40 um from               within about 33 um of a VDD bump and none in a        VDD, 1.63 % on VSS); the east and west layouts'
+         the nearest VDD bumps at (80, 80) and (40, 120) um, and              corner, at the same setup slack (+19.6 ps against     drop runs in the record of the comparison
+         sign-off read 2.21 % of static drop on VDD (15.5 mV)                 +19.4 ps). The east arrangement's shorter wires
+         at its pins, over the 2 % limit. The other nine banks                (4 %) are given up
+         read 6.6 to 10.6 mV
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 

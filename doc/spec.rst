@@ -469,3 +469,110 @@ below, with 30 ps of setup uncertainty taken off.
    ``rst_n`` to ``sample_valid``       258.9 ps     240.8 ps
    ``aresetn`` to AXI4-Lite outputs    147.8 ps     136.6 ps
    ==================================  ===========  ===========
+
+
+12 Tall derivative
+==================
+
+Release 3.0 is the 1.2 function (RTL of 1.2, ID 0x59530102) at the clocks,
+port budgets and limits of the 1.125 GHz grade, laid out anew for a chip
+that places its texture unit as a column. Its slot is tall: the same die
+area and starting utilization as the 1.125 GHz grade, with the core turned
+to 1:1.6 (width to height). The neighbours keep their sides, so the
+address unit abuts on the west (probe port), the L1 cache lies across a
+channel on the north (fill port), the shader return path is on the east
+(sample port), both clocks enter at the southwest corner, and the
+AXI4-Lite port, resets and scan sit on the south edge at its west end.
+Floorplan, pins, bump feed points, slice slots, spare cluster centres and
+clock tree are designed for the new outline. The interface is that of
+1.2, port for port.
+
+12.1 Outline
+------------
+
+The outline is derived as in Section 7.1, with the aspect turned. The 1.2
+synthesis at 888.9 ps gives 2,981.7 um2 of cells, and the banks add
+2,809 um2, so 52 % starting utilization asks for a core of 11,136 um2. A
+core of 1:1.6 of that area is 83.4 um wide. On the 0.432 um step across
+this is 82.944 um, and 1.6 times it on the 1.08 um step up is 132.84 um.
+The table below gives the result beside the outline of the 1.125 GHz
+grade.
+
+.. table::
+
+   ===========================  ======================  ======================
+   Figure                       1.125 GHz grade         Tall derivative
+   ===========================  ======================  ======================
+   Core (width x height)        133.056 x 83.16 um      82.944 x 132.84 um
+   Height over width            0.625                   1.6016 (+0.1 %)
+   Die                          137.376 x 87.48 um      87.264 x 137.16 um
+   Die area                     12,018 um2              11,969 um2
+   Starting utilization         52.5 %                  52.6 %
+   ===========================  ======================  ======================
+
+The die area lies inside the window of 11,000 to 12,650 um2 of the
+limits. A core of 83.376 um (one step wider) would give 1:1.593, 0.4 %
+off, and 52.3 %.
+
+12.2 Bank arrangement
+---------------------
+
+The ten banks stand in two tiers of five against the north edge, as in
+Section 7.1, since the fill port enters there and the bank block is 68 um
+wide, which the 83 um core still holds with 15 um to spare. The block
+stands in the middle of the core, with a column of rows 7 um wide on each
+side, and the lone bank of each tier stands at the east end and faces its
+pins east. The probe queue and most of the sequencer lie in the west
+column and under the lane array, and the rest of the sequencer's
+registers stand in the channels near the banks that they address. The
+word rotation and lane registers form the bit-sliced array under the
+lower tier, and the row filter, plane accumulator, normalizer and output
+queue follow the array south as bands across the block's width, in that
+order. The register block and the clock, reset and scan pins are in the
+southwest corner.
+
+The banks draw 56 of the block's 68 mW, so their place sets the static
+drop. A bank block against the east edge gave the shortest wires but put
+one bank in the die's north-east corner, 40 um from the nearest VDD
+bumps, where it read 2.2 % of drop. In the middle every bank stands within
+about 33 um of a VDD bump. The block against the west edge and against the
+east edge were laid out through routing with the same settings (YUV
+Sampler Floorplan, Section 17).
+
+12.3 Pins
+---------
+
+Every port keeps the edge of Section 7, on the layers of the 1.125 GHz
+grade. The fill port has the 68 um of the north edge over the bank
+block, and the probe and sample ports have the 137 um west and east
+edges. The probe
+pins stand at the middle of the west edge at the pitch of the 1.125 GHz
+grade, rather than over the whole edge, so that the probe queue's inputs
+stay short. The sample pins stand beside the output queue's band. Within
+an edge the pins follow the port order of Section 7, lowest bit first.
+The table below lists the pins by edge.
+
+.. table::
+
+   =======  ===================================  ======  =====  ==================  ========
+   Edge     Ports                                Pins    Layer  Span                Pitch
+   =======  ===================================  ======  =====  ==================  ========
+   West     ``probe_*``                          151     M4     y 29.0 to 108.2 um  0.528 um
+   North    ``fill_*``                           270     M5     x 11.0 to 75.5 um   0.24 um
+   East     ``sample_*``                         48      M4     y 12.0 to 34.5 um   0.48 um
+   South    ``clk``, ``aclk``                    2       M7     x 3.2 and 5.2 um    2.0 um
+   South    resets, AXI4-Lite and scan           133     M5     x 11.4 to 30.4 um   0.144 um
+   =======  ===================================  ======  =====  ==================  ========
+
+12.4 Clock tree and power grid
+------------------------------
+
+Each clock runs from its pin at the southwest corner through a root buffer
+and a trunk on M6 and M7 to a tap at the centre of its registers, as in
+the 1.125 GHz grade, and the banks hang on a spine of their own that leads
+their input registers by about 30 ps at FF. The limits are 80 ps of skew
+and 350 ps of insertion delay at SS and FF. The power grid is that of
+Section 7.2, whose straps and mesh cover any core. The bump feed points
+are derived anew for the tall die on the same 40 um checkerboard, which
+puts six VDD and six VSS pads over it, and the static drop limit stays 2 %
+per rail.
