@@ -1,0 +1,439 @@
+.. ===========================================================================
+.. releases.rst    Releases, targets and status of the sampler
+.. ===========================================================================
+
+=======================
+YUV Sampler Releases
+=======================
+
+1 Design
+========
+
+The ``yuv_sampler`` block is the footprint-assembly texture sampler of one
+texture unit, hardened as one flat ASAP7 block with ten SRAM banks. It is
+routed, streamed to GDS and handed off in three product lines. The
+1.125 GHz line holds releases 1.0 to 1.3, release 2.0 is the 1.2 GHz
+grade, and release 3.0 is the tall derivative.
+
+The repository holds the frozen design of release 1.0 and, under
+``eco/``, the changes of releases 1.1, 1.2 and 1.3. Release 1.1 adds an
+ID register and spare cells by an engineering change on the routed 1.0
+database. Release 1.2 adds a STATUS register and revision 1.2 by a change
+of metal alone on the spare cells of 1.1. Release 1.3 recovers power and
+area on the routed 1.2 database by removing hold cells by cause and by
+threshold voltage moves, with the function unchanged. Release 2.0 is the
+1.2 RTL laid out anew at 833.3 ps from synthesis on, in the outline, pins
+and bank placement of 1.2 (``grade/1200``). ``make signoff`` builds and
+signs off all five.
+
+2 Releases
+==========
+
+Each release is named by commit. The design commit holds the sources,
+constraints, flow, changes and sign-off configurations of the release run,
+and the record commit adds the run's records and documents only. Each
+release run is a ``make signoff`` on a clean clone placed beside the
+working copy, followed by ``signoff run CONFIG --release`` on each
+configuration.
+
+From release 1.2 on, one checkout builds every release. Release 1.0 is
+built from the frozen sources, 1.1 and 1.2 from their patches under
+``eco/`` on copies of them, and 1.3 by its stages alone, each on the
+database of the release before it. Release 2.0 is built from the 1.2 copy
+by a layout of its own (``grade/1200``).
+
+The releases are listed below.
+
+.. table::
+
+   =======  =============  =============  ==========================  ===============================================
+   Version  Design commit  Record commit  Run record                  What changed
+   =======  =============  =============  ==========================  ===============================================
+   1.0      ef225e4        3b645e2        ``runs/release_1_0.rst``    first release
+   1.1      dfdad89        a221199        ``runs/release_1_1.rst``    ID register at 0x0C and 297 spare cells, made
+                                                                      as an engineering change on the 1.0 database
+   1.2      782915c        002621e        ``runs/release_1_2.rst``    STATUS register at 0x10 and ID 0x59530102,
+                                                                      made by metal alone on 21 spare cells of 1.1.
+                                                                      The repository was restructured with the
+                                                                      changes under ``eco/``, and sign-off compares
+                                                                      with the change's functional netlist
+                                                                      (Section 3.1). The first run, from f07cff1
+                                                                      (record 71d020a), left ``equiv`` open.
+   1.3      c900320        f26126f        ``runs/release_1_3.rst``    power and area recovery on the 1.2 database
+                                                                      with 1,541 hold cells (2,800 before), RVT
+                                                                      registers and gates, 68.29 mW and 3,660.9 um2.
+                                                                      Not signed off, since the power and cell area
+                                                                      goals are missed.
+   2.0      7c81aa8        c68fcce        ``runs/release_2_0.rst``    the 1.2 GHz grade, the 1.2 RTL laid out anew
+                                                                      at 833.3 ps in the 1.2 slot, with 71.56 mW,
+                                                                      3,702.7 um2, 1,586 hold cells and 5.7 % SLVT
+   3.0      pending        pending        pending                     the tall derivative, being built
+   =======  =============  =============  ==========================  ===============================================
+
+3 Build
+=======
+
+3.1 Sources and changes
+-----------------------
+
+The frozen sources (``rtl/``, ``tb/``, ``model/``, ``tests/``,
+``constraints/``, the layout stages in ``flow/`` and ``tools/``) are those
+of release 1.0, and ``make layout-final`` builds the 1.0 database from
+them. Each later release is a folder under ``eco/`` with the patch of its
+RTL, model and testbench, its stage scripts and its sign-off design file.
+
+``make eco-final`` applies the 1.1 patch to a copy of the sources under
+``build/eco_1_1/src`` and synthesizes it, and runs the 1.1 stages on the
+1.0 database. It then applies the 1.2 patch to a copy of that copy and
+runs the 1.2 metal change on the 1.1 database, each to GDS (YUV Sampler
+Floorplan, Sections 13 and 14). It also writes the functional netlist of
+1.2 with ``flow/eco_netlist.py``. That netlist is the 1.0 synthesis, in
+whose form the layout still is, with the cones of the 25 endpoints whose
+function changed since 1.0 taken from the 1.2 synthesis. The 1.2 sign-off
+compares the final netlist with it, and its RTL check compares it with
+the 1.2 RTL, which is a proof but for the points that Section 6.3 names.
+
+Release 1.3 then runs its three stages on the 1.2 database (``eco/1.3``,
+YUV Sampler Floorplan, Section 15). Hold chains are removed where their
+ends hold by 6 ps at FF without them, the rest are padded again with RVT
+delay cells, and cells are moved to a higher threshold voltage where
+setup keeps 15 ps at SS. The change alters no source, so its
+configuration signs off against the 1.2 functional netlist.
+
+``make grade-2.0`` builds the 1.2 GHz grade under ``build/grade_2_0``. The
+1.2 copy is synthesized with the grade's constraints, the 1.0 layout
+stages run on that netlist with the grade's spare stage before the tree,
+and the 1.3 stages run on its routed database (YUV Sampler Floorplan,
+Section 16). No history is needed.
+
+3.2 Test command
+----------------
+
+The test command ``make ci`` makes the patched copies of the sources of
+1.1 and 1.2 and runs the following steps:
+
+- the reference model's self-check on the frozen sources and on each copy
+- the testbench on each of the five configurations (sign-off ``lock``,
+  ``design`` and ``bench``)
+- mutants and coverage on 1.3, whose RTL is that of 1.2, which 2.0 also
+  takes unchanged
+- synthesis, and the layout of the frozen design through detailed
+  placement
+- the equivalence proof of the placed netlist against the RTL
+- the early sign-off run on the placed DEF
+- the own checks of the floorplan, the scan chains, the slice placement,
+  the SLVT share and the four-state reset behaviour of each release's RTL,
+  and a scan shift simulation of the placed netlist
+- synthesis of the 1.2 GHz grade, its placement and spare stage, the early
+  sign-off run and the same own checks on its placed DEF (``make
+  grade-early``)
+
+CI calls it from ``.ci/run``, which installs what it uses.
+
+3.3 Make targets
+----------------
+
+The make targets are listed below. Build results go to ``build/``.
+
+.. table::
+
+   ==============================  ==================================================================
+   Target                          Result
+   ==============================  ==================================================================
+   ``make synth``                  synthesis of the frozen sources
+   ``make layout``                 the layout of the frozen design through detailed placement
+   ``make layout-final``           a fresh layout to GDS
+   ``make eco-final``              releases 1.1, 1.2 and 1.3 on copies of the sources (Section 3.1)
+   ``make grade-2.0``              the 1.2 GHz grade under ``build/grade_2_0``
+   ``make views``                  the hand-off views of the final database
+   ``make views-check``            the read-back of those views
+   ``make grade-views``            the hand-off views of the 1.2 GHz grade
+   ``make grade-views-check``      their read-back
+   ``make clock-report``           skew and insertion delay
+   ``make hold-report``            hold cells by class
+   ``make port-report``            port slack
+   ``make corner-compare``         the flow's slack against the sign-off parasitics, with ``SPEF_DIR``
+   ``make bench``                  the testbench
+   ``make mutants``                the mutant runs
+   ``make early``                  the early sign-off run on the placed DEF
+   ``make release-defs``           the 1.0 to 1.3 and 2.0 final DEFs against the digests of their
+                                   release runs
+   ``make drc-windows``            which layout deck windows of the 1.2 sign-off held the cells of
+                                   the change
+   ``make cones-1.2``              every cone of the 1.2 final netlist but the three patched ones
+                                   equal in form to that of 1.1
+   ``make drc-windows-1.3``        the same as ``drc-windows`` for the cells that 1.3 changed, which
+                                   lie over the whole die
+   ``make equivalence-1.2``        the 1.2 final netlist against the 1.2 RTL with the equivalence
+                                   tool, inconclusive in the first 1.2 release run
+   ``make frozen-exceptions-1.1``  the frozen section of the 1.1 configuration, from the change's
+                                   reports
+   ``make frozen-exceptions-1.3``  the same for 1.3
+   ``make power-breakdown``        power by group and cells by flavor and drive from a release's
+                                   sign-off run, with ``FINAL_DIR`` and ``POWER_RUN``
+   ``make grade-measure``          the 1.2 database timed at the grade's constraints, with its
+                                   endpoints by class
+   ``make grade-classes``          the same classes on the grade
+   ``make signoff``                every result rebuilt from the committed files, the sign-off
+                                   command run on each release's configuration, and the own checks
+   ==============================  ==================================================================
+
+4 Sign-off
+==========
+
+The sign-off is the machine's ``signoff`` command. Only a SIGNOFF PASS
+verdict counts as signed off. An item that stands in ``signoff/pending``
+gives SIGNOFF OPEN, and the ``--release`` run fails on it, because the
+release bars allow no open item.
+
+The configuration of each release is listed below. Every configuration
+shares ``signoff/yuv_sampler.common.toml``, takes the modes and budgets of
+its grade from the grade file, and includes the locked limits of its
+grade unchanged.
+
+.. table::
+
+   =======  ==================================  ========================================
+   Release  Configuration                       Grade file
+   =======  ==================================  ========================================
+   1.0      ``signoff/yuv_sampler.toml``        ``signoff/yuv_sampler.grade_1125.toml``
+   1.1      ``signoff/yuv_sampler_1_1.toml``    ``signoff/yuv_sampler.grade_1125.toml``
+   1.2      ``signoff/yuv_sampler_1_2.toml``    ``signoff/yuv_sampler.grade_1125.toml``
+   1.3      ``signoff/yuv_sampler_1_3.toml``    ``signoff/yuv_sampler.grade_1125.toml``
+   2.0      ``signoff/yuv_sampler_2_0.toml``    ``signoff/yuv_sampler.grade_1200.toml``
+   =======  ==================================  ========================================
+
+5 Targets
+=========
+
+5.1 The 1.125 GHz line
+----------------------
+
+The table below gives each target of the requirements against the figure
+measured on the final database of the 1.3 release run (clean clone of
+commit c900320, ``runs/release_1_3.rst``).
+
+.. table::
+
+   ===============================  ==================  ======================  ==================================
+   Target                           Requirement         Measured                Source
+   ===============================  ==================  ======================  ==================================
+   Clock                            1.125 GHz at SS     +15.9 ps setup (SS),    sign-off ``slack``, both modes,
+                                                        +10.2 ps hold (FF)      SS, TT and FF
+   Probe interval                   6 cycles            6.0                     bench ``test=workload``
+   Probe accepted to sample valid   23 cycles at most   19                      bench ``test=latency``
+   Sequencer next state             one cycle           one cycle               RTL, timed in sign-off ``slack``
+   Core skew                        80 ps at most       30.3 ps (SS),           ``make clock-report``
+                                                        19.5 ps (FF)
+   Core insertion delay             350 ps at most      238.0 ps (SS),          ``make clock-report``, from the
+                                                        160.0 ps (FF)           corner pin
+   SLVT share                       28 % at most        4.8 % of cells          ``checks/vt_share.py``
+   Starting utilization             52 %                52.5 %                  ``checks/floorplan_check.py``
+   Aspect                           1.6:1               1.600                   ``checks/floorplan_check.py``
+   Die area (locked goal)           11,000 to 12,650    12,018 um2              sign-off ``goals``
+                                    um2
+   Layers                           M1-M7 signal,       M2-M7 signal and        sign-off ``routing``, floorplan
+                                    M8-M9 power         clock, M8-M9 mesh       check
+   Static IR drop                   2 % per rail        1.49 % (estimate)       sign-off ``ir`` at 68.3 mW
+                                                                                (workload, TT)
+   Slice placement                  95 % within 2 um    100 % (320 of 320)      ``checks/slice_placement.py`` on
+                                                                                the final DEF
+   Scan                             16 balanced chains  16 of 270 or 271 flops  ``make scan-shift``, every chain
+                                                                                shifted without a mismatch
+   Reset                            no unknown control  none unknown            ``make xprop``
+                                    output after reset
+   ===============================  ==================  ======================  ==================================
+
+The goals of release 1.3 are listed below against release 1.2, from the
+same run.
+
+.. table::
+
+   ==========================  ==========  ==============  ==========  ===========================
+   Figure                      1.2         Target          1.3         Source
+   ==========================  ==========  ==============  ==========  ===========================
+   Power (TT, workload)        68.83 mW    68.0 mW         68.29 mW    sign-off ``goals``, missed
+   Cell area                   3,738.6     3,660 um2       3,660.9     sign-off ``goals``, missed
+   Hold cells                  2,800       1,600           1,541       ``make hold-report``
+   Setup slack (SS)            +39.9 ps    15 ps           +15.9 ps    sign-off ``goals``
+   Hold slack (FF)             +7.9 ps     6 ps            +10.2 ps    sign-off ``goals``
+   Cells moved                 0           0               0           sign-off ``frozen``
+   SLVT share                  9.48 %      no higher       4.80 %      ``checks/vt_share.py``
+   Spare cells unused          276         276             276         ``checks/spare_report.py``
+   ==========================  ==========  ==============  ==========  ===========================
+
+In the same run the block holds 23,653 placed cells (1,541 of them hold
+cells and 297 spare cells, 21 of which release 1.2 wired in) and ten banks
+in a die of 137.376 x 87.480 um.
+
+5.2 The 1.2 GHz grade
+---------------------
+
+The targets of the 1.2 GHz grade are listed below, from the final
+database of the 2.0 release run (clean clone of commit 7c81aa8,
+``runs/release_2_0.rst``).
+
+.. table::
+
+   ===============================  ==================  ======================  ==================================
+   Figure                           Target              2.0                     Source
+   ===============================  ==================  ======================  ==================================
+   Setup slack, SS, both modes      0 or more at 833.3  +13.3 ps                sign-off ``slack``
+                                    and 1666.6 ps
+   Hold slack, FF                   6 ps at least       +7.0 ps                 sign-off goal ``hold_slack_ns``
+   Core skew, insertion delay       80 ps, 350 ps at    31.3 ps, 253.1 ps (SS)  ``make clock-report``
+                                    most
+   SLVT share                       28 % at most        5.7 % of cells          ``checks/vt_share.py``
+   Static IR drop                   2 % per rail        1.56 % (estimate)       sign-off ``ir``
+   Slice placement                  95 % within 2 um    100 % (320 of 320)      ``checks/slice_placement.py``
+   Power (TT, workload, 833.3 ps)   72.0 mW at most     71.56 mW (estimate)     sign-off goal ``power_mw``
+   Cell area                        3,925 um2 at most   3,702.7 um2             sign-off goal ``cell_area_um2``
+   Hold cells                       1,600 at most       1,586                   ``make hold-report``
+   Bench                            interval 6,         6, 19, 258              sign-off ``bench`` and goals
+                                    latency 19, ID
+                                    revision 258
+   Outline, pins, pin order         those of 1.2        equal                   sign-off ``frozen``
+   Scan shift, four-state reset     pass                pass                    ``make scan-shift``, ``make xprop``
+   ===============================  ==================  ======================  ==================================
+
+The power goal is 72.0 mW, the figure of equal energy a cycle with 1.2.
+It lies under the 73.4 mW that scaling all of 1.2's power would give,
+because the banks' allowance and the leakage do not scale with the clock
+(``doc/design_review.rst``, R43).
+
+In every line the drop and the power rest on the SRAM's typical-only view
+and on 2.0 mW per bank, so they are estimates.
+
+6 Status
+========
+
+6.1 Signed off
+--------------
+
+The specification, the reference model and the RTL at 32 lanes (frozen
+with the RTL of commit 8154577) are closed. So are the testbench with its
+mutant and coverage bars, the constraints, the floorplan at the 52 %
+outline, the hold repair by cause, the layout to GDS, the hand-off views
+and their read-back, releases 1.0, 1.1 and 1.2, and release 2.0.
+
+In the 2.0 release run (clean clone of commit 7c81aa8) the configurations
+of 1.0, 1.1, 1.2 and 2.0 gave SIGNOFF PASS and ``--release`` PASS, with
+``lock``, ``frozen``, ``faults``, ``goals`` and ``record`` passing, and
+``rebuilt`` on 2.0. The final DEFs of 1.0 to 1.3 equal those of their
+release runs byte for byte (``make release-defs``), and every own check of
+the five releases passed.
+
+6.2 Not signed off
+------------------
+
+Release 1.3 is not signed off. Its sign-off passes every check but
+``goals``, which misses two figures, and both stand in
+``signoff/pending``, so its verdict is SIGNOFF OPEN and ``--release``
+fails. Power is 68.29 mW against 68.0 mW, because the banks (55.9 mW) and
+the clock network (2.9 mW) lie outside a change of this kind, and the size
+changes that would have taken more out of the logic did not route. Cell
+area is 3,660.9 um2 against 3,660 um2, for the same reason.
+
+Its other targets are met, with 1,541 hold cells, +15.9 ps setup at SS,
++10.2 ps hold at FF, no cell moved, 4.8 % SLVT and 276 spare cells unused
+(1.3 release run, clean clone of commit c900320, ``runs/release_1_3.rst``,
+Section 5). The 2.0 release run gave the same 1.3 figures, from a final
+DEF equal to that of the 1.3 release run.
+
+Release 3.0, the tall derivative, is being built. It has no release run
+and no verdict yet.
+
+6.3 Not proved
+--------------
+
+In the 2.0 release run the sign-off ``rtl`` check of 1.0 to 1.3 rests 486
+or 487 of its 14,567 compare points (the normalizer's partial quotients)
+on 20,000 random cycles, not on a proof. That of 2.0 rests 357 points
+(the normalizer's products) in the same way. The equivalence tool, tried
+on the 1.2 final netlist against the 1.2 RTL, ended inconclusive after its
+hour and is listed as a miss.
+
+7 Known limits
+==============
+
+Known weaknesses are listed in ``doc/design_review.rst`` and in the run
+records. The figures of the 1.2 GHz grade below are from the 2.0 release
+run.
+
+- The grade holds 7.0 ps of hold at FF, so only 1 to 3 ps remain once flat
+  timing at the top reads 4 to 6 ps worse.
+- Its 1,586 hold cells lie 14 under their limit, and 75.9 % of the
+  sequencer's registers lie within 15 um of a spare cluster, against 75 %.
+- Its clock insertion is 7 to 22 ps later than that of 1.3 at the timing
+  views, so a top that changes grade must move its spine advance
+  (``doc/integration.rst``, Section 14.2).
+- Its port registers keep as little as 4.7 ps at the AXI4-Lite outputs in
+  the layout session (+40.4 ps at sign-off).
+
+The limits of release 1.3 are listed below, from the 1.3 release run, but
+for the spare cover, which is from the spare report of 1.2
+(``runs/spare_report_1_2.txt``).
+
+- The hold slack of 10.2 ps at FF leaves 4.2 to 6.2 ps once flat timing at
+  the top reads 4 to 6 ps worse, but the setup slack at SS is now 15.9 ps.
+- The port registers keep as little as 15.7 ps inside the block.
+- The fill inputs take 1.9 delay cells an end.
+- The fill writer's registers in the bank channels are the least covered
+  by spare cells (59.3 % within 15 um), and the register block cluster has
+  no NAND2 or NOR2 left after 1.2.
+- The sign-off layout deck checks 36 of the die's 126 windows a draw, and
+  the 1.3 change touches cells in every window.
+- The banks' timing and power rest on a typical-only view.
+
+8 Hand-off views
+================
+
+Release 1.3 hands off the views that ``make views`` builds in
+``build/views`` from its final database. These are the GDS with empty bank
+cells, the LEF abstract, the Liberty views at SS, TT and FF, the netlist
+with and without supplies, the SPEF of each corner, the constraints of
+both modes, and the slice placement script with its slot table. The
+abstract, the Liberty views, the constraints and the slice placement files
+are also committed under ``views/``. The views hold RVT cells, so the top
+reads the RVT Liberty and layouts of the kit as well.
+
+Release 2.0 hands off the views that ``make grade-views`` builds in
+``build/grade_2_0/views``, of the same kinds as those of 1.3, and commits
+the ones that the top reads under ``views/1200`` (integration notes,
+Section 14). The integration notes are ``doc/integration.rst``, whose
+Sections 11 to 13 list what changed from 1.0, 1.1 and 1.2.
+
+9 Contents
+==========
+
+The folders of the repository are listed below.
+
+.. table::
+
+   ================  ===================================================================
+   Folder            Contents
+   ================  ===================================================================
+   ``rtl/``          SystemVerilog of every unit, one module per file
+   ``tb/``           self-checking testbench, SRAM and clock gate simulation models
+   ``model/``        bit-exact reference model and its self-check
+   ``tests/``        generated vectors (``tests/cases``), the four-state reset run and
+                     the scan shift simulation
+   ``constraints/``  functional and shift-mode constraints
+   ``flow/``         layout stages of 1.0, cone comparison, slice placement script,
+                     reports, power breakdown and picture script
+   ``eco/``          the changes of 1.1, 1.2 and 1.3, each with the patch of the
+                     sources (none for 1.3), stage scripts, sign-off design file and
+                     planted faults
+   ``grade/1200/``   the 1.2 GHz grade's constraints, design file, spare and recovery
+                     stages, measurement by class and planted fault
+   ``checks/``       own checks of the floorplan, scan, slice placement, Vt share and
+                     spare cells
+   ``views/``        views that integration reads (abstract, Liberty, constraints, slice
+                     placement script and slots) of 1.3, written by ``make views``, and
+                     of the 1.2 GHz grade under ``views/1200``
+   ``signoff/``      sign-off configuration, locked limits and open items
+   ``doc/``          specification, ports and registers, floorplan, integration notes,
+                     review findings and these release notes
+   ``runs/``         run table, run records and the layout pictures
+   ``tools/``        synthesis script, make rules of the tools, tool versions
+   ================  ===================================================================
