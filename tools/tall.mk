@@ -14,7 +14,9 @@ TALL_VIEWS    := $(TALL_DIR)/views
 TALL_SDC      := constraints/func.sdc
 TALL_NETLIST  := $(ECO_1_2_NETLIST)
 TALL_SETTINGS := $(TALL_SRC)/settings.json
-TALL_CORE     := $(shell python3 -c 'import json; print(*json.load(open("$(TALL_SETTINGS)"))["core_um"])')
+# The copies that eco.mk makes hold no tall/ folder.
+TALL_CORE     := $(if $(wildcard $(TALL_SETTINGS)),$(shell python3 -c \
+                 'import json; print(*json.load(open("$(TALL_SETTINGS)"))["core_um"])'))
 
 # Empty for the floorplan's own arrangement; the comparison names each.
 TALL_ARRANGEMENT ?=
