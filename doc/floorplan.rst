@@ -902,3 +902,227 @@ listed below by the groups of Section 15.1, beside that of 1.2 at
 Scaled to the shorter period, 1.2's switched power would give 72.0 mW.
 The grade spends less on hold cells, register data and leakage, and more
 on the clock network, whose tree is built anew.
+
+
+17 The tall derivative
+======================
+
+Release 3.0 lays out the 1.2 function at 888.9 ps in a core of 82.944 x
+132.84 um (YUV Texture Sampler Specification, Section 12). The stages
+that differ from the 1.125 GHz layout are the floorplan, the pins and the
+spare stage in ``tall/``, and its settings are in ``tall/settings.json``.
+The other stages are those of ``flow/`` and of releases 1.3 and 2.0. Every
+figure of this section is from the final database of the working run,
+built from the design files of commit 2ca26f5, and its sign-off run (run
+signoff-3.0-working), unless a run is named.
+
+17.1 Arrangement
+----------------
+
+The bank block of two tiers of five stands in the middle of the core
+(x 9.234 to 77.210 um), with the upper tier against the north edge. The
+lone bank of each tier faces east, as in the 1.125 GHz layout. Three
+positions of the block were laid out with the same settings through the
+clock tree, and then through routing and the sign-off drop check
+(``runs/tall_floorplan.rst``). The table below gives the figures that
+decided.
+
+.. table::
+
+   ===========  =======  ========  ========  =========  ========  ========
+   Arrangement  Wire     Read      Tree      Sequencer  Drop      Drop
+                (um)     longest   WNS       to banks   VDD       VSS
+                         (um)      (ps)      (um)       (%)       (%)
+   ===========  =======  ========  ========  =========  ========  ========
+   west         233,643  117.2     +20.3     88.3       1.46      1.66
+   centred      231,715  118.6     +19.9     78.3       1.69      1.63
+   east         222,890  97.4      +15.9     79.0       2.21      1.65
+   ===========  =======  ========  ========  =========  ========  ========
+
+East has the shortest wires, but its north-east bank stands in the die's
+corner, 40 um from the nearest VDD bumps, and misses the 2 % drop limit.
+Centred and west both meet it, and centred has the shorter wires and the
+shorter distance from the sequencer to the banks. The bank block keeps an
+offset from the core edge of 0.162 um past a step of 0.432 um, the phase
+of the bank pin edges to the M5 tracks that the 1.125 GHz layout has.
+
+17.2 Regions and slice slots
+----------------------------
+
+The datapath units lie in bands across the block's width under the lane
+array, each sized for its cells at 60 % density. The bands stop at the
+block's east edge, 7.9 um short of the core's, which leaves rows for the
+port buffers of the sample pins.
+
+.. table::
+
+   ========================  ======  ==========  ==============
+   Region                    Cells   Area (um2)  y (um)
+   ========================  ======  ==========  ==============
+   Row filter                3,560   480.1       40.8 to 52.6
+   Plane accumulator         2,961   380.5       31.3 to 40.8
+   Normalizer                1,991   281.3       24.3 to 31.3
+   Output queue              412     77.3        22.1 to 24.3
+   ========================  ======  ==========  ==============
+
+The lane array takes the 51 rows from y 52.65 to 66.42 um under the lower
+tier, 10 bit bands of five rows and 40 columns of 1.699 um from x
+9.234 um. The slice stage and the slot table are those of Section 7, and
+the slots follow the block, so the hand-off slot table of the derivative
+(``views/tall/slice_slots.txt``) differs from that of the 1.125 GHz
+layout by the block's offset. In the final database 320 of 320 lane
+registers lie within 2 um of their slot.
+
+17.3 Power grid and drop
+------------------------
+
+The grid is that of Section 5, unchanged: its straps and mesh are laid
+over the whole core by pitch and offset. The bump array of the
+specification puts six VDD and six VSS pads over the tall die, with 19 and
+24 feed points under them (``signoff/yuv_sampler_3_0.power.toml``, written
+by ``flow/bump_sources.py`` from the placed DEF). The sign-off drop is
+1.69 % on VDD and 1.63 % on VSS, against 1.56 % and 1.51 % for 2.0 in the
+wide die, because the banks of the upper tier stand 20 to 35 um from the
+nearest VDD bumps.
+
+17.4 Clock tree
+---------------
+
+The trunk of ``clk`` runs from the corner pin to a tap at (36.3, 60.4) um,
+under the middle of the lane array, and that of ``aclk`` to the register
+block at (24.8, 5.3) um. The bank spine has six buffers, one at the pin
+edge of each channel and of each lone bank. The figures below are from
+the own clock report on the final database.
+
+.. table::
+
+   ======  ========  ===========  ===========  =================
+   Corner  Skew      Insertion    Bank lead    Sequencer path
+           (ps)      (ps)         (ps)         launch, capture
+   ======  ========  ===========  ===========  =================
+   SS      26.2      257.5        36.7 to      262.4, 228.7 ps
+                                  54.2
+   FF      20.0      172.4        27.7 to      n/a
+                                  35.6
+   ======  ========  ===========  ===========  =================
+
+The sequencer's worst setup path at SS runs from ``sum_row_weight_q`` to
+the plane accumulator's ``product_even_q`` (18 cells, +20.4 ps at
+sign-off's parasitics). Its capture register is clocked 33.7 ps before its
+launch register. Both are clocked through a clock gate of their own unit
+(``u_sum_gate`` and ``u_pair_gate``), and the gate of the accumulator
+gets the edge 34.1 ps before that of the sequencer. In 2.0 the worst such
+path was captured 41 ps early. The tree was kept,
+since every sequencer path meets setup with 20 ps or more.
+
+17.5 Flavors by unit
+--------------------
+
+The cells of the final database by flavor are listed below, each gate
+counted to the unit of the registers or bank pins that its output reaches
+first (``make power-breakdown``).
+
+.. table::
+
+   ======================  ======  ======  =====  =====  ======
+   Group                   Cells   RVT     LVT    SLVT   SLVT %
+   ======================  ======  ======  =====  =====  ======
+   Row filter logic        3,270   1,708   1,222  340    10.4
+   Normalizer logic        1,792   995     683    114    6.4
+   Plane accumulator       2,761   1,285   1,337  139    5.0
+   logic
+   Sequencer logic         1,674   1,386   246    42     2.5
+   Fill writer logic       2,075   1,918   127    30     1.4
+   Lane rotator logic      3,188   3,182   4      2      0.1
+   Other logic             2,358   1,662   694    2      0.1
+   Registers               4,355   4,252   103    0      0
+   Clock network           446     0       97     349    78.3
+   Hold cells              1,582   1,582   0      0      0
+   Spare cells             275     0       275    0      0
+   Total                   23,776  17,970  4,788  1,018  4.3
+   ======================  ======  ======  =====  =====  ======
+
+The own check counts 1,018 SLVT cells in 23,057 placed standard cells
+(4.4 %), since it leaves out the 719 tie cells that the table counts by
+group.
+
+17.6 Hold cells
+---------------
+
+The hold cells of the final database by class, with the sign-off
+parasitics, are listed below beside those of 2.0 (Section 16.4).
+
+.. table::
+
+   ====================  =====  =====  ===========  =====
+   Class                 Cells  Ends   Median need  2.0
+                                       (ps)         cells
+   ====================  =====  =====  ===========  =====
+   Bank inputs           764    740    -1.4         582
+   Inputs, fill          244    220    13.7         448
+   Inputs, probe         281    310    9.4          412
+   Inputs, AXI           22     15     15.3         13
+   Inputs, scan          18     13     1.3          22
+   Inputs, sample        0      0      n/a          1
+   Internal paths        237    247    -15.6        97
+   Scan connections      16     12     -7.6         11
+   Total                 1,582                      1,586
+   ====================  =====  =====  ===========  =====
+
+The derivative has 182 more chains at the bank inputs and 140 more on
+internal paths than 2.0, and 335 fewer at the probe and fill inputs. The
+causes of these shifts were not traced.
+
+17.7 Spare cells
+----------------
+
+The eleven clusters of Section 12 stand at centres that the spare stage
+takes from the placed units. Every datapath band holds its cluster at its
+middle, and the sequencer's two clusters stand where they reach the most
+of its registers that the other clusters leave out. The spare report of
+the final database gives 83.3 % of the sequencer's registers and all of
+the register block's within 15 um of a cluster.
+
+.. table::
+
+   ===================  ======  ======
+   Cluster              x (um)  y (um)
+   ===================  ======  ======
+   Register block       24.5    5.1
+   Sequencer, first     6.9     48.8
+   Sequencer, second    78.5    61.9
+   Lane array, west     27.4    59.2
+   Lane array, east     57.2    59.0
+   West channel         24.2    84.5
+   East channel         53.7    118.4
+   Row filter           43.1    46.7
+   Plane accumulator    43.0    36.0
+   Normalizer           43.0    27.8
+   Output queue         43.1    23.1
+   ===================  ======  ======
+
+17.8 Power
+----------
+
+The power of the derivative's final database with the workload at
+888.9 ps is listed below by the groups of Section 15.1, beside that of
+1.2.
+
+.. table::
+
+   ===========================  =========  ========
+   Group                        1.2 (mW)   3.0 (mW)
+   ===========================  =========  ========
+   Banks, view                  35.927     35.864
+   Banks, allowance             20.000     20.000
+   Clock network                2.937      3.181
+   Register clock pins          2.672      2.591
+   Register data                2.193      1.993
+   Logic, by unit               4.783      4.108
+   Hold cells                   0.323      0.209
+   Total                        68.833     67.945
+   ===========================  =========  ========
+
+The derivative spends less on logic and hold cells, since it was
+synthesized and laid out with the flavor recovery of 1.3, and more on the
+clock network, whose trunk is longer in the tall die.

@@ -58,8 +58,8 @@ below.
                                    layout checks
    ``yuv_sampler.gds``             Layout of the finished block, each bank an empty cell of
                                    its LEF name for the chip's merge
-   ``func.sdc``                    Functional constraints of the block
-   ``shift.sdc``                   Scan shift constraints of the block
+   ``func.sdc``                    Functional constraints of the block, resolved
+   ``shift.sdc``                   Scan shift constraints of the block, resolved
    ``slice_placement.tcl``         Slice placement script, as the block's flow runs it
    ``slice_slots.txt``             Slot of every scripted register, as that script wrote it
    ==============================  ==========================================================
@@ -87,6 +87,16 @@ clocks. The abstract blocks every metal layer that the block uses (M1 to
 M9) over the whole die, so the top routes around the block and reaches it
 only at its pins.
 
+The constraints that the top reads are written from the final database in
+a session of their own with the slow corner loaded, by the timer's own
+writer, with every line resolved. The block's sign-off constraints count
+each port delay from the mean arrival of the built tree through a helper
+of the sign-off installation. In the hand-off files each port delay
+instead names its clock and the register clock pin that stands at that
+mean (``-reference_pin``), so the top needs no helper. The clocks are
+written ideal, as in the source constraints, and the case analysis on
+``scan_en`` that only sign-off applies is left out.
+
 2.3 Read-back
 -------------
 
@@ -109,7 +119,29 @@ cells. The results are listed below.
    FF      +98.1          +29.5         GDS agrees with the abstract
    ======  =============  ============  ============================================
 
-The slack is that of the block's ports against ideal top clocks with the
+The constraints are read back twice. In the top above, the reference pins
+are dropped, because the top's clocks are ideal and the timing model
+carries the block's insertion delay. Against the block's own netlist and
+each corner's SPEF, every port except the clocks must have a minimum and
+a maximum delay with a clock and every reference pin must exist, or the
+check fails (it was seen failing on a file with the helper's ``source``
+line left in, on a deleted delay and on a renamed pin). The worst slack
+there reads as follows for the functional constraints of 1.3.
+
+.. table::
+
+   ======  =============  ============
+   Corner  Setup (ps)     Hold (ps)
+   ======  =============  ============
+   SS      +8.9           +36.4
+   TT      +54.8          +22.8
+   FF      +76.4          +10.7
+   ======  =============  ============
+
+These are the layout session's own figures on its own extraction, which
+reads output paths about 30 ps tighter than sign-off (Section 14.3).
+
+The slack of the first table is that of the block's ports against ideal top clocks with the
 port budgets of Section 5 spent outside. The 286 open outputs of the spare
 cells have no net and are counted apart. The read-back does not route the
 top to the block's pins, and it does not compare the Liberty supply pins
@@ -567,3 +599,125 @@ The grade holds 24,154 placed cells, 1,586 of them hold cells and 297
 spare cells: 71.8 % RVT, 22.7 % LVT and 5.6 % SLVT. The top must read the
 RVT Liberty and layouts of the kit, as for 1.3.
 
+
+
+15 The tall derivative
+======================
+
+Release 3.0 is the 1.2 function (ID 0x59530102) at the clocks, budgets
+and limits of the 1.125 GHz grade, laid out for a tall slot. Its die is
+87.264 x 137.16 um (11,969 um2), the 1.125 GHz die turned on its side
+within 0.4 % of its area. The ports are those of 1.2, which the sign-off
+run checks against the 1.2 DEF, and the pins keep their sides: probe on
+the west edge, fill on the north, sample on the east, and both clocks,
+the resets, the AXI4-Lite port and scan at the west end of the south
+edge. Every figure of this section is from the working run of the design
+files of commit 2ca26f5 and its sign-off run (run signoff-3.0-working).
+
+15.1 Slot and pins
+------------------
+
+The pins by edge are listed below, each edge's list in the order of
+Section 3.1. The positions are those of the pin centres along the edge.
+
+.. table::
+
+   =======  ===================================  ======  =====  ===================  ========
+   Edge     Ports                                Pins    Layer  Centres              Pitch
+   =======  ===================================  ======  =====  ===================  ========
+   West     ``probe_*``                          151     M4     y 29.004 to 108.204  0.528 um
+   North    ``fill_*``                           270     M5     x 10.956 to 75.516   0.24 um
+   East     ``sample_*``                         48      M4     y 11.964 to 34.524   0.48 um
+   South    ``clk``, ``aclk``                    2       M7     x 3.216, 5.200       1.984 um
+   South    resets, AXI4-Lite and scan           133     M5     x 11.436 to 30.444   0.144 um
+   =======  ===================================  ======  =====  ===================  ========
+
+The probe pins stand at the middle of the west edge and the fill pins over
+the bank block, so the address unit and the L1 cache channel must bring
+their wires to those spans. The supply pins are the M9 straps over the
+whole die, as in Section 4.
+
+15.2 Views
+----------
+
+The derivative's views are written by ``make tall-views`` into
+``build/tall_3_0/views`` with the files and names of Section 2.1, and the
+ones that the top reads are committed under ``views/tall``. The cell is
+``yuv_sampler``, as in every release, so a top loads the views of one
+release only. The read-back of Section 2.3 passes on them with these
+results (macro top, and the functional constraints on the block's
+netlist).
+
+.. table::
+
+   ======  ============  ============  ==============  ==============
+   Corner  Top setup     Top hold      Netlist setup   Netlist hold
+           (ps)          (ps)          (ps)            (ps)
+   ======  ============  ============  ==============  ==============
+   SS      +57.2         +72.2         +15.0           +36.9
+   TT      +84.6         +46.2         +55.5           +22.4
+   FF      +100.2        +29.8         +77.0           +13.1
+   ======  ============  ============  ==============  ==============
+
+The mean insertion delays of the timing views are listed below beside
+those of 1.3. A top that takes the derivative must set its spine advance
+from these, not from those of 1.3 or 2.0.
+
+.. table::
+
+   =====  ======  ===========  ===========  ===============
+   Clock  Corner  1.3 (ps)     3.0 (ps)     3.0 range (ps)
+   =====  ======  ===========  ===========  ===============
+   clk    SS      216.5        236.9        223.9 to 250.1
+   aclk   SS      213.1        236.7        233.2 to 240.6
+   clk    TT      170.8        186.6        174.8 to 195.5
+   aclk   TT      163.7        181.9        179.2 to 184.6
+   clk    FF      147.0        160.0        148.7 to 168.7
+   aclk   FF      137.3        152.5        150.1 to 155.3
+   =====  ======  ===========  ===========  ===============
+
+15.3 Port slack
+---------------
+
+The slack below is the block's own at its ports from the final database
+and the sign-off parasitics (``make port-report``), setup at SS and hold
+at FF, with the budgets of Section 5.
+
+.. table::
+
+   ================================  =======  ==========  =========
+   Ports                             Clock    Setup (ps)  Hold (ps)
+   ================================  =======  ==========  =========
+   ``probe_*`` inputs                clk      +50.6       +25.2
+   ``probe_ready``                   clk      +36.1       +52.9
+   ``fill_*`` inputs                 clk      +22.7       +17.3
+   ``fill_ready``                    clk      +14.4       +40.4
+   ``sample_ready``                  clk      +48.1       +37.9
+   ``sample_*`` outputs              clk      +20.4       +39.8
+   ``rst_n``                         clk      +14.4       +29.4
+   ``scan_in``                       clk      +217.7      +49.5
+   ``scan_out``                      clk      +96.0       +38.0
+   ``axi_*`` inputs                  aclk     +102.3      +13.4
+   ``axi_*`` outputs                 aclk     +18.0       +13.8
+   ``aresetn``                       aclk     +18.0       +13.8
+   ================================  =======  ==========  =========
+
+The output paths read about 30 ps tighter here than at sign-off, as in
+Section 14.3.
+
+15.4 Power, drop and cells
+--------------------------
+
+The workload at 888.9 ps gives 67.95 mW at TT, of which 55.86 mW are the
+banks (estimate), against 68.83 mW for 1.2. The static drop is 1.69 % on
+VDD and 1.63 % on VSS, so 0.31 % (2.2 mV) of the chip's 2 % is left for
+the package, the bumps and the chip grid, less than the 0.44 % of 2.0,
+because the upper banks of the tall die stand farther from the VDD bumps.
+The sign-off feed points assume a VDD bump centred on the die's
+lower-left corner. A chip that places the block on another phase of its
+bump array must run the drop again. The worst hold slack at FF is
+11.7 ps, so 5 to 7 ps remain when the chip is timed flat.
+
+The derivative holds 23,776 placed cells besides the banks, 1,582 of them
+hold cells and 297 spare cells, and 4.4 % of its standard cells are SLVT.
+The top must read the RVT Liberty and layouts of the kit, as for 1.3.
