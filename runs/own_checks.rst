@@ -97,6 +97,21 @@ The damage and what each check printed are listed below.
                                 periods                                          888.9 ps``, exit 1
    recovery setup bound (2.0)   the grade's routed database through the 1.3      ``setup 4.1 ps or hold 7.4 ps misses the floor
                                 recovery stage, whose bound is 15 ps             or the guard``, exit 1
+   floorplan settings (3.0)     the 1.2 final DEF read with the derivative's     ``floorplan_aspect`` fails (aspect 1.600, target
+                                settings                                         0.625 within 0.006), ``floorplan_macros`` fails
+                                                                                 (the lone banks at the west end face east),
+                                                                                 ``FLOORPLAN CHECK FAIL``, exit 1
+   floorplan pins (3.0)         the derivative's final DEF with the sample       ``48 pins misplaced: sample_cb[0] at (0.2,
+                                pins moved to the west edge (the 3.0             16.4), not on the east edge``, exit 1; caught
+                                configuration's fault ``sample_pins_west``)      by sign-off ``faults``
+   spare coverage (3.0)         the first spare stage of the derivative, whose   ``sequencer clusters reach 64.0 % of its
+                                two sequencer centres were chosen alone,         registers, under 75 %`` (east), 64.4 % (west),
+                                on the three comparison placements               53.9 % (centred), exit 1 each
+   hand-off constraints         a resolved ``func.sdc`` of 1.3 with the          ``1 unresolved lines in .../func.sdc: source
+                                helper's ``source`` line left in, one with the   /opt/signoff/sdc.tcl``; ``1 port delays missing
+                                minimum delay of ``axi_wdata[7]`` deleted, and   from func.sdc: axi_wdata[7] (input min)``;
+                                one with a reference pin renamed to ``/CK``      ``1 reference pins of func.sdc missing from
+                                                                                 yuv_sampler.v``, exit 1 each
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

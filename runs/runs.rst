@@ -85,6 +85,15 @@ folder.
    ci-2.0-first           28f1281   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``grade_1200.rst``
    release-2.0            7c81aa8   sign-off    +13.3   0          +7.0      0         0      6,512       ``release_2_0.rst``
    ci-2.0                 c1c2e2c   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_2_0.rst``
+   tall-compare-first     (none)    placement   +31.9   0          +13.9     0         n/a    n/a         ``tall_floorplan.rst``
+   tall-ir-mixup          (none)    placement   n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
+   tall-compare-second    b4fd648   tree        +15.9   0          +6.1      0         n/a    n/a         ``tall_floorplan.rst``
+   tall-east-first        (none)    ECO         n/a     n/a        n/a       0         47     n/a         ``tall_floorplan.rst``
+   signoff-3.0-east       (none)    sign-off    +19.4   0          +13.5     0         0      6,460       ``tall_floorplan.rst``
+   ir-3.0-centred         (none)    sign-off    +19.6   n/a        +11.7     0         n/a    n/a         ``tall_floorplan.rst``
+   ir-3.0-west            (none)    sign-off    +20.7   n/a        +14.5     0         n/a    n/a         ``tall_floorplan.rst``
+   signoff-3.0-working    2ca26f5   sign-off    +19.6   0          +11.7     0         0      6,483       ``tall_floorplan.rst``
+   ci-3.0-first           15248c9   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -163,4 +172,16 @@ four tries). The working sign-off runs ran on the working copy before the
 change was committed. The ci-1.3 run was ``.ci/run`` with an empty home
 folder on a clean clone, green in 3 minutes 47 seconds, and ci-1.3-records
 the same on the commit that added the records, green in 5 minutes.
-
+The 3.0 runs are described in ``tall_floorplan.rst``. The comparison rows
+give the east arrangement, and the record lists all three; their slack is
+the placement's with ideal clocks (first) and the clock tree stage's after
+its repair (second). The tall-east-first run stopped in the hold repair
+after detailed routing on 47 router markers at the bank pin edges. The
+ir runs were the sign-off ``slack`` and ``ir`` checks alone on the routed
+west and centred layouts, from scratch configurations. The
+signoff-3.0-working run was the whole 3.0 sign-off of the working copy,
+whose files were then committed as 2ca26f5; it failed only ``faults``,
+whose pin fault lacked the floorplan DEF in its copy, and that check
+passed alone once the fault named it. The ci-3.0-first run was ``.ci/run``
+with an empty home folder on a clean clone, green in 6 minutes 13
+seconds.
