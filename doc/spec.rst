@@ -493,10 +493,13 @@ clock tree are designed for the new outline. The interface is that of
 The outline is derived as in Section 7.1, with the aspect turned. The 1.2
 synthesis at 888.9 ps gives 2,981.7 um2 of cells, and the banks add
 2,809 um2, so 52 % starting utilization asks for a core of 11,136 um2. A
-core of 1:1.6 of that area is 83.4 um wide. On the 0.432 um step across
-this is 82.944 um, and 1.6 times it on the 1.08 um step up is 132.84 um.
-The table below gives the result beside the outline of the 1.125 GHz
-grade.
+core of 1:1.6 of that area is 83.4 um wide. The width is kept on a step of
+0.432 um (eight sites, twelve M1 and M3 tracks, nine M5 tracks), and the
+height on a step of 1.08 um (four rows, half the 2.16 um pitch of the M5
+straps), so that sites, rows, tracks and straps start at the same place on
+every side. On these steps the width is 82.944 um, and 1.6 times it is
+132.84 um. The table below gives the result beside the outline of the
+1.125 GHz grade.
 
 .. table::
 

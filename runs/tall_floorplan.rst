@@ -100,6 +100,9 @@ with propagated clocks and placement parasitics.
    east         +24.5   +13.9   222,890  35.3      97.4      79.0       +15.9   +6.1    1,416  22.9
    ===========  ======  ======  =======  ========  ========  =========  ======  ======  =====  ======
 
+``make tall-compare`` at commit 9c4b40a (the chosen arrangement as the
+floorplan's default) reproduced this table exactly.
+
 Setup with ideal clocks moved by up to 18 ps between the two comparisons
 for the same arrangement, while the tree's slack stayed between 16 and
 21 ps, so the tree figures and the wires are what separate the
