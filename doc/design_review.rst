@@ -348,6 +348,33 @@ the tree stage's come from that run, on estimated wires.
          read 6.6 to 10.6 mV
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.9 Release 2.0 read again
+--------------------------
+
+Release 2.0 and its hand-off were read once more before the derivative's
+release, for faults that a top or a reader of the repository would meet.
+The findings are listed below.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R55   The hand-off ``func.sdc`` and ``shift.sdc`` under          high      The views stage writes the constraints from the       Views check of every line (the resolved lines
+         ``views/`` and ``views/1200`` were copies of the                     final database with every line resolved: each port    read on the block netlist at each corner, seen
+         sign-off constraints, which source the sign-off                      delay names its clock and reference pin, and no       failing on a ``source`` line, a deleted delay and
+         installation's helper by an absolute path and set every              helper is sourced. The sign-off constraints stay as   a renamed pin), ``rebuilt`` of 1.3, 2.0 and 3.0
+         port delay through it, so a top without that                         they are
+         installation could not read them
+   R56   The README ran to 352 lines, with the history of every     medium    The README keeps the design, one picture, one table   Reading of the README (151 lines)
+         release, the folders and the weaknesses, where a short               of targets with a column for each product line and
+         README opening with the design, a picture and a table of             the run of each figure, the status, build and
+         targets is asked for                                                 tools; the rest moves to ``doc/releases.rst``
+   R57   Release 2.0 holds 7.0 ps of hold at FF against the 6 ps    low       Nothing changes in 2.0. The derivative's record       Hold report of 3.0 with the sign-off parasitics
+         goal, leaving 1 to 3 ps for flat timing at the top, and              gives its hold classes beside those of 2.0            (``doc/floorplan.rst``, Section 17.6)
+         1,586 hold cells against 1,600
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 
