@@ -714,8 +714,11 @@ VDD and 1.63 % on VSS, so 0.31 % (2.2 mV) of the chip's 2 % is left for
 the package, the bumps and the chip grid, less than the 0.44 % of 2.0,
 because the upper banks of the tall die stand farther from the VDD bumps.
 The sign-off feed points assume a VDD bump centred on the die's
-lower-left corner. A chip that places the block on another phase of its
-bump array must run the drop again. The worst hold slack at FF is
+lower-left corner, and with a VSS bump there the drop is 1.53 % and
+1.63 %. With the array shifted by (20, 20) um only three pads of each rail
+fall fully on the tall die, and the drop rises to 2.92 % on VDD and 2.39 %
+on VSS, over the limit. The chip must therefore place the derivative with
+a bump of the 40 um array centred on its lower-left corner. The worst hold slack at FF is
 11.7 ps, so 5 to 7 ps remain when the chip is timed flat.
 
 The derivative holds 23,776 placed cells besides the banks, 1,582 of them

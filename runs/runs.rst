@@ -93,6 +93,8 @@ folder.
    ir-3.0-centred         (none)    sign-off    +19.6   n/a        +11.7     0         n/a    n/a         ``tall_floorplan.rst``
    ir-3.0-west            (none)    sign-off    +20.7   n/a        +14.5     0         n/a    n/a         ``tall_floorplan.rst``
    signoff-3.0-working    2ca26f5   sign-off    +19.6   0          +11.7     0         0      6,483       ``tall_floorplan.rst``
+   ir-3.0-vss-first       289d717   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
+   ir-3.0-shift-20        289d717   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
    ci-3.0-first           15248c9   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
@@ -178,7 +180,9 @@ the placement's with ideal clocks (first) and the clock tree stage's after
 its repair (second). The tall-east-first run stopped in the hold repair
 after detailed routing on 47 router markers at the bank pin edges. The
 ir runs were the sign-off ``slack`` and ``ir`` checks alone on the routed
-west and centred layouts, from scratch configurations. The
+west and centred layouts, from scratch configurations, and the two
+bump placement runs the ``ir`` check alone on the chosen layout with feed
+points of another placement of the bump array. The
 signoff-3.0-working run was the whole 3.0 sign-off of the working copy,
 whose files were then committed as 2ca26f5; it failed only ``faults``,
 whose pin fault lacked the floorplan DEF in its copy, and that check

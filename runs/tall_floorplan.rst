@@ -166,12 +166,38 @@ lay on no strap. The folder was emptied and rebuilt, and the derivative's
 own ``tall-ir`` target now passes every setting, as the grade's targets
 do.
 
-6 Not checked
+6 Bump placements
+=================
+
+The sign-off feed points assume a VDD bump centred on the die's lower-left
+corner, as for every release. Two other placements of the 40 um array
+were tried on the chosen layout with the sign-off command's drop check
+alone, from scratch configurations whose feed points
+``flow/bump_sources.py`` wrote with ``--first VSS`` and with ``--origin 20
+20`` (runs ir-3.0-vss-first and ir-3.0-shift-20).
+
+.. table::
+
+   ===============================  ======  ======  ========  ========
+   Placement                        VDD     VSS     VDD       VSS
+                                    pads    pads    (%)       (%)
+   ===============================  ======  ======  ========  ========
+   VDD bump at (0, 0), sign-off     6       6       1.69      1.63
+   VSS bump at (0, 0)               6       6       1.53      1.63
+   Array shifted by (20, 20) um     3       3       2.92      2.39
+   ===============================  ======  ======  ========  ========
+
+With the shift only three pads of each rail fall fully on the tall die,
+and both rails miss the 2 % limit. On the wide die the same shift moved
+the drop of the own analysis by less than 1.3 mV. The grid cannot make up
+for half the pads, so the chip must keep a bump centred on the
+derivative's lower-left corner, which the integration notes state. This
+is a limit of the derivative, not closed.
+
+7 Not checked
 =============
 
-The four placements of the bump array that the first placement run of the
-1.125 GHz grade compared were not repeated for the tall die. The sign-off
-feed points assume a VDD bump centred on the die's lower-left corner, as
-for every release. The arrangements were compared with one netlist and
-one set of stage settings, and not at the sign-off's parasitics except for
-the drop and slack runs above.
+The fourth placement of the 1.125 GHz grade's comparison (the array
+shifted with VSS first) was not run. The arrangements were compared with
+one netlist and one set of stage settings, and not at the sign-off's
+parasitics except for the drop and slack runs above.
