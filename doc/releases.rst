@@ -23,8 +23,10 @@ of metal alone on the spare cells of 1.1. Release 1.3 recovers power and
 area on the routed 1.2 database by removing hold cells by cause and by
 threshold voltage moves, with the function unchanged. Release 2.0 is the
 1.2 RTL laid out anew at 833.3 ps from synthesis on, in the outline, pins
-and bank placement of 1.2 (``grade/1200``). ``make signoff`` builds and
-signs off all five.
+and bank placement of 1.2 (``grade/1200``). Release 3.0 is the 1.2 RTL at
+888.9 ps laid out anew in a tall outline of 1:1.6 with its own floorplan,
+pins, feed points, spare centres and tree (``tall/``). ``make signoff``
+builds and signs off all six.
 
 2 Releases
 ==========
@@ -39,8 +41,8 @@ configuration.
 From release 1.2 on, one checkout builds every release. Release 1.0 is
 built from the frozen sources, 1.1 and 1.2 from their patches under
 ``eco/`` on copies of them, and 1.3 by its stages alone, each on the
-database of the release before it. Release 2.0 is built from the 1.2 copy
-by a layout of its own (``grade/1200``).
+database of the release before it. Releases 2.0 and 3.0 are built from
+the 1.2 copy by layouts of their own (``grade/1200``, ``tall/``).
 
 The releases are listed below.
 
@@ -67,7 +69,10 @@ The releases are listed below.
    2.0      7c81aa8        c68fcce        ``runs/release_2_0.rst``    the 1.2 GHz grade, the 1.2 RTL laid out anew
                                                                       at 833.3 ps in the 1.2 slot, with 71.56 mW,
                                                                       3,702.7 um2, 1,586 hold cells and 5.7 % SLVT
-   3.0      pending        pending        pending                     the tall derivative, being built
+   3.0      289d717        pending        ``runs/release_3_0.rst``    the tall derivative, the 1.2 RTL at 888.9 ps
+                                                                      laid out anew in a core of 82.944 x 132.84 um,
+                                                                      with 67.95 mW, 3,673.9 um2, 1,582 hold cells
+                                                                      and 4.4 % SLVT
    =======  =============  =============  ==========================  ===============================================
 
 3 Build
@@ -106,6 +111,12 @@ stages run on that netlist with the grade's spare stage before the tree,
 and the 1.3 stages run on its routed database (YUV Sampler Floorplan,
 Section 16). No history is needed.
 
+``make tall-3.0`` builds the tall derivative under ``build/tall_3_0``. The
+1.2 copy's own synthesis at 888.9 ps is laid out by the stages of 1.0,
+with the floorplan, pins and spare stages of ``tall/`` in their place, and
+the 1.3 stages with the grade's recovery stage run on its routed database
+(YUV Sampler Floorplan, Section 17).
+
 3.2 Test command
 ----------------
 
@@ -113,7 +124,7 @@ The test command ``make ci`` makes the patched copies of the sources of
 1.1 and 1.2 and runs the following steps:
 
 - the reference model's self-check on the frozen sources and on each copy
-- the testbench on each of the five configurations (sign-off ``lock``,
+- the testbench on each of the six configurations (sign-off ``lock``,
   ``design`` and ``bench``)
 - mutants and coverage on 1.3, whose RTL is that of 1.2, which 2.0 also
   takes unchanged
@@ -127,6 +138,9 @@ The test command ``make ci`` makes the patched copies of the sources of
 - synthesis of the 1.2 GHz grade, its placement and spare stage, the early
   sign-off run and the same own checks on its placed DEF (``make
   grade-early``)
+- the placement of the tall derivative, its early sign-off run and the
+  same own checks, the floorplan check with the derivative's settings
+  (``make tall-early``)
 
 CI calls it from ``.ci/run``, which installs what it uses.
 
@@ -156,8 +170,8 @@ The make targets are listed below. Build results go to ``build/``.
    ``make bench``                  the testbench
    ``make mutants``                the mutant runs
    ``make early``                  the early sign-off run on the placed DEF
-   ``make release-defs``           the 1.0 to 1.3 and 2.0 final DEFs against the digests of their
-                                   release runs
+   ``make release-defs``           the 1.0 to 1.3, 2.0 and 3.0 final DEFs against the digests of
+                                   their release runs
    ``make drc-windows``            which layout deck windows of the 1.2 sign-off held the cells of
                                    the change
    ``make cones-1.2``              every cone of the 1.2 final netlist but the three patched ones
@@ -174,6 +188,13 @@ The make targets are listed below. Build results go to ``build/``.
    ``make grade-measure``          the 1.2 database timed at the grade's constraints, with its
                                    endpoints by class
    ``make grade-classes``          the same classes on the grade
+   ``make tall-3.0``               the tall derivative under ``build/tall_3_0``
+   ``make tall-views``             the hand-off views of the tall derivative
+   ``make tall-views-check``       their read-back
+   ``make tall-compare``           the three bank arrangements of the derivative through the tree,
+                                   with their table
+   ``make tall-ir``                the project's own drop analysis of the derivative's placement
+   ``make tall-classes``           the derivative's endpoints by class
    ``make signoff``                every result rebuilt from the committed files, the sign-off
                                    command run on each release's configuration, and the own checks
    ==============================  ==================================================================
@@ -189,7 +210,9 @@ release bars allow no open item.
 The configuration of each release is listed below. Every configuration
 shares ``signoff/yuv_sampler.common.toml``, takes the modes and budgets of
 its grade from the grade file, and includes the locked limits of its
-grade unchanged.
+grade unchanged. The outline goals of the 1.6:1 slot stand in
+``signoff/yuv_sampler.outline_wide.toml`` for 1.0 to 2.0, and 3.0 holds
+its own.
 
 .. table::
 
@@ -201,6 +224,7 @@ grade unchanged.
    1.2      ``signoff/yuv_sampler_1_2.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    1.3      ``signoff/yuv_sampler_1_3.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    2.0      ``signoff/yuv_sampler_2_0.toml``    ``signoff/yuv_sampler.grade_1200.toml``
+   3.0      ``signoff/yuv_sampler_3_0.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    =======  ==================================  ========================================
 
 5 Targets
@@ -301,6 +325,43 @@ It lies under the 73.4 mW that scaling all of 1.2's power would give,
 because the banks' allowance and the leakage do not scale with the clock
 (``doc/design_review.rst``, R43).
 
+5.3 The tall derivative
+-----------------------
+
+The targets of the tall derivative are listed below, from the final
+database of the 3.0 release run (clean clone of commit 289d717,
+``runs/release_3_0.rst``).
+
+.. table::
+
+   ===============================  ==================  ======================  ==================================
+   Figure                           Target              3.0                     Source
+   ===============================  ==================  ======================  ==================================
+   Setup slack, SS, both modes      0 or more at 888.9  +19.6 ps                sign-off ``slack``
+                                    and 1777.8 ps
+   Hold slack, FF                   6 ps at least       +11.7 ps                sign-off goal ``hold_slack_ns``
+   Core skew, insertion delay       80 ps, 350 ps at    26.2 ps, 257.5 ps (SS)  ``make clock-report``
+                                    most
+   SLVT share                       28 % at most        4.4 % of cells          ``checks/vt_share.py``
+   Static IR drop                   2 % per rail        1.69 % (estimate)       sign-off ``ir``
+   Slice placement                  95 % within 2 um    100 % (320 of 320)      ``checks/slice_placement.py``
+   Outline                          1:1.6 within 1 %,   1:1.6016, 52.6 %,       floorplan check with the
+                                    52 % within one     11,969 um2              derivative's settings, sign-off
+                                    point, 11,000 to                            goals
+                                    12,650 um2
+   Pins                             the sides of the    every pin on its edge   floorplan check with the
+                                    specification's                             derivative's settings
+                                    Section 12.3
+   Interface                        ports of 1.2        equal                   sign-off ``frozen``
+   Power (TT, workload, 888.9 ps)   69.5 mW at most     67.95 mW (estimate)     sign-off goal ``power_mw``
+   Cell area                        3,850 um2 at most   3,673.9 um2             sign-off goal ``cell_area_um2``
+   Hold cells                       1,600 at most       1,582                   ``make hold-report``
+   Bench                            interval 6,         6, 19, 258              sign-off ``bench`` and goals
+                                    latency 19, ID
+                                    revision 258
+   Scan shift, four-state reset     pass                pass                    ``make scan-shift``, ``make xprop``
+   ===============================  ==================  ======================  ==================================
+
 In every line the drop and the power rest on the SRAM's typical-only view
 and on 2.0 mW per bank, so they are estimates.
 
@@ -314,14 +375,17 @@ The specification, the reference model and the RTL at 32 lanes (frozen
 with the RTL of commit 8154577) are closed. So are the testbench with its
 mutant and coverage bars, the constraints, the floorplan at the 52 %
 outline, the hold repair by cause, the layout to GDS, the hand-off views
-and their read-back, releases 1.0, 1.1 and 1.2, and release 2.0.
+and their read-back, releases 1.0, 1.1 and 1.2, release 2.0 and release
+3.0.
 
-In the 2.0 release run (clean clone of commit 7c81aa8) the configurations
-of 1.0, 1.1, 1.2 and 2.0 gave SIGNOFF PASS and ``--release`` PASS, with
-``lock``, ``frozen``, ``faults``, ``goals`` and ``record`` passing, and
-``rebuilt`` on 2.0. The final DEFs of 1.0 to 1.3 equal those of their
-release runs byte for byte (``make release-defs``), and every own check of
-the five releases passed.
+In the 3.0 release run (clean clone of commit 289d717) the configurations
+of 1.0, 1.1, 1.2, 2.0 and 3.0 gave SIGNOFF PASS and ``--release`` PASS,
+with ``lock``, ``frozen``, ``faults``, ``goals`` and ``record`` passing,
+and ``rebuilt`` on 2.0 and 3.0. The final DEFs of 1.0 to 1.3 and 2.0
+equal those of their release runs byte for byte (``make release-defs``),
+and every own check of the six releases passed. The 2.0 release run
+(clean clone of commit 7c81aa8) had given the same verdicts on 1.0 to
+2.0.
 
 6.2 Not signed off
 ------------------
@@ -340,16 +404,17 @@ Its other targets are met, with 1,541 hold cells, +15.9 ps setup at SS,
 Section 5). The 2.0 release run gave the same 1.3 figures, from a final
 DEF equal to that of the 1.3 release run.
 
-Release 3.0, the tall derivative, is being built. It has no release run
-and no verdict yet.
+Release 3.0, the tall derivative, is signed off in its release run (clean
+clone of commit 289d717, ``runs/release_3_0.rst``).
 
 6.3 Not proved
 --------------
 
-In the 2.0 release run the sign-off ``rtl`` check of 1.0 to 1.3 rests 486
-or 487 of its 14,567 compare points (the normalizer's partial quotients)
-on 20,000 random cycles, not on a proof. That of 2.0 rests 357 points
-(the normalizer's products) in the same way. The equivalence tool, tried
+In the 3.0 release run, as in the 2.0 release run, the sign-off ``rtl``
+check of 1.0 to 1.3 rests 486 or 487 of its 14,567 compare points (the
+normalizer's partial quotients) on 20,000 random cycles, not on a proof.
+That of 2.0 rests 357 points (the normalizer's products) and that of 3.0
+rests 199 points (the row filter's ``last_even_q``) in the same way. The equivalence tool, tried
 on the 1.2 final netlist against the 1.2 RTL, ended inconclusive after its
 hour and is listed as a miss.
 
@@ -385,6 +450,22 @@ for the spare cover, which is from the spare report of 1.2
   the 1.3 change touches cells in every window.
 - The banks' timing and power rest on a typical-only view.
 
+The limits of release 3.0 are listed below, from the 3.0 release run.
+
+- The static drop on VDD is 1.69 %, so 0.31 % of the chip's 2 % is left
+  for the package, the bumps and the chip grid, less than 2.0's 0.44 %.
+  The feed points assume a VDD bump centred on the die's lower-left
+  corner. With a VSS bump there the drop is 1.53 % and 1.63 %, but with
+  the array shifted by (20, 20) um it is 2.92 % on VDD and 2.39 % on VSS,
+  so the chip must keep a bump centred on the derivative's lower-left
+  corner (integration notes, Section 15.4).
+- Its 1,582 hold cells lie 18 under their limit.
+- The sequencer's worst setup path is captured 33.7 ps before its launch,
+  through two clock gates whose branches differ, and keeps +20.4 ps.
+- The project's own drop analysis gives each bank 2 mW only, so it missed
+  the corner bank that sign-off found at 2.21 % in the first layout
+  (``runs/tall_floorplan.rst``, Section 4).
+
 8 Hand-off views
 ================
 
@@ -400,8 +481,14 @@ reads the RVT Liberty and layouts of the kit as well.
 Release 2.0 hands off the views that ``make grade-views`` builds in
 ``build/grade_2_0/views``, of the same kinds as those of 1.3, and commits
 the ones that the top reads under ``views/1200`` (integration notes,
-Section 14). The integration notes are ``doc/integration.rst``, whose
-Sections 11 to 13 list what changed from 1.0, 1.1 and 1.2.
+Section 14). Release 3.0 hands off the views that ``make tall-views``
+builds in ``build/tall_3_0/views``, and commits the ones that the top
+reads under ``views/tall`` (integration notes, Section 15). The
+constraints of every line's views are written with each port delay
+resolved to its clock and reference pin, so the top needs none of the
+helpers that the sign-off constraints source. The integration notes are
+``doc/integration.rst``, whose Sections 11 to 13 list what changed from
+1.0, 1.1 and 1.2.
 
 9 Contents
 ==========
@@ -426,11 +513,14 @@ The folders of the repository are listed below.
                      planted faults
    ``grade/1200/``   the 1.2 GHz grade's constraints, design file, spare and recovery
                      stages, measurement by class and planted fault
+   ``tall/``         the tall derivative's settings, design file, floorplan, pins and
+                     spare stages, arrangement comparison and planted faults
    ``checks/``       own checks of the floorplan, scan, slice placement, Vt share and
                      spare cells
    ``views/``        views that integration reads (abstract, Liberty, constraints, slice
-                     placement script and slots) of 1.3, written by ``make views``, and
-                     of the 1.2 GHz grade under ``views/1200``
+                     placement script and slots) of 1.3, written by ``make views``,
+                     of the 1.2 GHz grade under ``views/1200`` and of the tall
+                     derivative under ``views/tall``
    ``signoff/``      sign-off configuration, locked limits and open items
    ``doc/``          specification, ports and registers, floorplan, integration notes,
                      review findings and these release notes
