@@ -363,7 +363,7 @@ The findings are listed below.
    R55   The hand-off ``func.sdc`` and ``shift.sdc`` under          high      The views stage writes the constraints from the       Views check of every line (the resolved lines
          ``views/`` and ``views/1200`` were copies of the                     final database with every line resolved: each port    read on the block netlist at each corner, seen
          sign-off constraints, which source the sign-off                      delay names its clock and reference pin, and no       failing on a ``source`` line, a deleted delay and
-         installation's helper by an absolute path and set every              helper is sourced. The sign-off constraints stay as   a renamed pin), ``rebuilt`` of 1.3, 2.0 and 3.0
+         installation's script by an absolute path and set every              script is sourced. The sign-off constraints stay as   a renamed pin), ``rebuilt`` of 1.3, 2.0 and 3.0
          port delay through it, so a top without that                         they are
          installation could not read them
    R56   The README ran to 352 lines, with the history of every     medium    The README keeps the design, one picture, one table   Reading of the README (151 lines)

@@ -90,10 +90,10 @@ only at its pins.
 The constraints that the top reads are written from the final database in
 a session of their own with the slow corner loaded, by the timer's own
 writer, with every line resolved. The block's sign-off constraints count
-each port delay from the mean arrival of the built tree through a helper
+each port delay from the mean arrival of the built tree through a script
 of the sign-off installation. In the hand-off files each port delay
 instead names its clock and the register clock pin that stands at that
-mean (``-reference_pin``), so the top needs no helper. The clocks are
+mean (``-reference_pin``), so the top needs no such script. The clocks are
 written ideal, as in the source constraints, and the case analysis on
 ``scan_en`` that only sign-off applies is left out.
 
@@ -124,7 +124,7 @@ are dropped, because the top's clocks are ideal and the timing model
 carries the block's insertion delay. Against the block's own netlist and
 each corner's SPEF, every port except the clocks must have a minimum and
 a maximum delay with a clock and every reference pin must exist, or the
-check fails (it was seen failing on a file with the helper's ``source``
+check fails (it was seen failing on a file with the script's ``source``
 line left in, on a deleted delay and on a renamed pin). The worst slack
 there reads as follows for the functional constraints of 1.3.
 

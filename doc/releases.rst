@@ -69,7 +69,7 @@ The releases are listed below.
    2.0      7c81aa8        c68fcce        ``runs/release_2_0.rst``    the 1.2 GHz grade, the 1.2 RTL laid out anew
                                                                       at 833.3 ps in the 1.2 slot, with 71.56 mW,
                                                                       3,702.7 um2, 1,586 hold cells and 5.7 % SLVT
-   3.0      289d717        pending        ``runs/release_3_0.rst``    the tall derivative, the 1.2 RTL at 888.9 ps
+   3.0      289d717        a99962a        ``runs/release_3_0.rst``    the tall derivative, the 1.2 RTL at 888.9 ps
                                                                       laid out anew in a core of 82.944 x 132.84 um,
                                                                       with 67.95 mW, 3,673.9 um2, 1,582 hold cells
                                                                       and 4.4 % SLVT
@@ -486,7 +486,7 @@ builds in ``build/tall_3_0/views``, and commits the ones that the top
 reads under ``views/tall`` (integration notes, Section 15). The
 constraints of every line's views are written with each port delay
 resolved to its clock and reference pin, so the top needs none of the
-helpers that the sign-off constraints source. The integration notes are
+scripts that the sign-off constraints source. The integration notes are
 ``doc/integration.rst``, whose Sections 11 to 13 list what changed from
 1.0, 1.1 and 1.2.
 

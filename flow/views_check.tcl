@@ -46,7 +46,7 @@ proc fail_on {args} {
 }
 
 # Lines of a hand-off SDC, which must be resolved and so read without
-# the sign-off helpers
+# the sign-off installation's scripts
 proc read_constraints {path} {
     set file [open $path]
     set lines [split [read $file] \n]

@@ -108,7 +108,7 @@ The damage and what each check printed are listed below.
                                 two sequencer centres were chosen alone,         registers, under 75 %`` (east), 64.4 % (west),
                                 on the three comparison placements               53.9 % (centred), exit 1 each
    hand-off constraints         a resolved ``func.sdc`` of 1.3 with the          ``1 unresolved lines in .../func.sdc: source
-                                helper's ``source`` line left in, one with the   /opt/signoff/sdc.tcl``; ``1 port delays missing
+                                script's ``source`` line left in, one with the   /opt/signoff/sdc.tcl``; ``1 port delays missing
                                 minimum delay of ``axi_wdata[7]`` deleted, and   from func.sdc: axi_wdata[7] (input min)``;
                                 one with a reference pin renamed to ``/CK``      ``1 reference pins of func.sdc missing from
                                                                                  yuv_sampler.v``, exit 1 each
