@@ -460,6 +460,9 @@ The limits of release 3.0 are listed below, from the 3.0 release run.
   so the chip must keep a bump centred on the derivative's lower-left
   corner (integration notes, Section 15.4).
 - Its 1,582 hold cells lie 18 under their limit.
+- 14 of the 48 cells on the sample port nets stand more than 30 um from
+  their pins (the farthest 82.9 um), although the datapath bands leave
+  free rows beside the pins (``runs/tall_floorplan.rst``, Section 3).
 - The sequencer's worst setup path is captured 33.7 ps before its launch,
   through two clock gates whose branches differ, and keeps +20.4 ps.
 - The project's own drop analysis gives each bank 2 mW only, so it missed

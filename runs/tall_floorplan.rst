@@ -73,6 +73,12 @@ bands stop 3.24 um short of the core's east edge, for the sample pins'
 port buffers. The comparison now runs the spare stage and the clock tree
 as well, and no arrangement is judged on setup with ideal clocks alone.
 
+In the final database of the chosen layout, 33 of the 48 cells on the
+sample port nets stand within 15 um of their pin (median 9.5 um), but 14
+stay more than 30 um away, the farthest 82.9 um (``sample_tag[14]``), so
+the free column moved most port buffers to their pins and not all. The
+sample outputs keep +20.4 ps of setup in the layout session.
+
 The first full run of east then failed in its hold repair after detailed
 routing, with 47 spacing markers on M4 at the pin edges of the two banks
 that face east in each tier (x 33.85 and 63.66 um). The bank block stood
