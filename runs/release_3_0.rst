@@ -220,3 +220,11 @@ in red, clock gates in yellow, and the pins and the M9 supply pins in
 black. ``runs/tall_arrangement_west.png``, ``tall_arrangement_centred.png``
 and ``tall_arrangement_east.png`` are the three placements of the second
 comparison (``runs/tall_floorplan.rst``, Section 3).
+
+9 Continuous integration
+========================
+
+``.ci/run`` passed on a clean clone of f22d15a (the records and the
+releases document) in 5 minutes 17 seconds, with the derivative's
+placement, early sign-off run and own checks on its placed DEF, and on a
+clean clone of 15248c9 in 6 minutes 13 seconds.
