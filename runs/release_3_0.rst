@@ -227,4 +227,5 @@ comparison (``runs/tall_floorplan.rst``, Section 3).
 ``.ci/run`` passed on a clean clone of f22d15a (the records and the
 releases document) in 5 minutes 17 seconds, with the derivative's
 placement, early sign-off run and own checks on its placed DEF, and on a
-clean clone of 15248c9 in 6 minutes 13 seconds.
+clean clone of 15248c9 in 6 minutes 13 seconds, and on a clean clone of
+84a9e12 in 5 minutes 24 seconds.

@@ -98,6 +98,7 @@ folder.
    ci-3.0-first           15248c9   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``tall_floorplan.rst``
    release-3.0            289d717   sign-off    +19.6   0          +11.7     0         0      6,483       ``release_3_0.rst``
    ci-3.0                 f22d15a   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_0.rst``
+   ci-3.0-records         84a9e12   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_0.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -195,4 +196,6 @@ releases from a clean clone and gave SIGNOFF PASS and ``--release`` PASS
 on 1.0 to 1.2, 2.0 and 3.0, with 1.3 open on its two listed goals
 (``release_3_0.rst``). The ci-3.0 run was
 ``.ci/run`` with an empty home folder on a clean clone of the records
-commit, green in 5 minutes 17 seconds.
+commit, green in 5 minutes 17 seconds. The ci-3.0-records run
+was the same on the commit that added the CI row, green in 5 minutes 24
+seconds.
