@@ -19,9 +19,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its own delays carry 10 %.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The SRAMs have a typical view only, so their own delays carry 10 %.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # ----------------------------------------------------------------------------
 # Scan enable

@@ -59,7 +59,7 @@ foreach corner {slow fast} {
 puts ""
 puts [format "%-36s %9s %9s" "Bank clock pin" "Lead SS" "Lead FF"]
 set leads {slow {} fast {}}
-set banks [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] {get_full_name $cell}]
+set banks [lmap cell [get_cells -filter "ref_name =~ fakeregfile_*" *] {get_full_name $cell}]
 foreach bank [lsort -dictionary $banks] {
     set registers [bank_register_pins [get_cells $bank]]
     foreach pin_name {rclk wclk} {

@@ -8,16 +8,17 @@ import sys
 
 import pya
 
-# Variables from the command line (-rd def=... -rd out=...)
+# Variables from the command line (-rd def=... -rd out=... -rd bank=...)
 def_file = globals()["def"]
 out_file = globals()["out"]
+bank_macro = globals().get("bank", "fakeregfile_128x64")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
 lef_files = [
     "lef/asap7_tech_1x_201209.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
-    "lef/fakeregfile_128x64.lef",
+    f"lef/{bank_macro}.lef",
 ]
 gds_files = [
     "gds/asap7sc7p5t_28_L_220121a.gds",

@@ -8,19 +8,20 @@ import re
 import pya
 
 # Variables from the command line (-rd def=... -rd out=... -rd slots=...
-# -rd crowded=... -rd base=... -rd used=...)
+# -rd crowded=... -rd base=... -rd used=... -rd bank=...)
 def_file = globals()["def"]
 out_file = globals()["out"]
 slot_file = globals().get("slots", "")
 crowded_file = globals().get("crowded", "")
 base_file = globals().get("base", "")
 used_file = globals().get("used", "")
+bank_macro = globals().get("bank", "fakeregfile_128x64")
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
-    "fakeregfile_128x64.lef",
+    f"{bank_macro}.lef",
 ]
 
 # ----------------------------------------------------------------------------

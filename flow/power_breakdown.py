@@ -14,7 +14,7 @@ UNITS = ["u_probe_queue", "u_assembly_sequencer", "u_fill_writer", "u_staging_bu
          "u_lane_rotator", "u_row_filter", "u_plane_accumulator", "u_normalizer",
          "u_output_queue", "u_reg_block"]
 CLOCK_PORTS = {"port:clk", "port:aclk"}
-BANK_CELL = "fakeregfile_128x64"
+BANK_PREFIX = "fakeregfile_"
 BANK_ALLOWANCE_W = 2.0e-3
 TOLERANCE = 0.01
 
@@ -52,7 +52,7 @@ def vt_of(cell):
     if re.match(r"(FILLER|TAPCELL|DECAP)", cell):
         return "filler, tap"
     match = re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
-    return match.group(1) if match else "bank view" if cell == BANK_CELL else "other"
+    return match.group(1) if match else "bank view" if cell.startswith(BANK_PREFIX) else "other"
 
 
 if len(sys.argv) != 3:
@@ -119,7 +119,7 @@ for net in nets:
     for load in loads:
         fanin[load].append(net["driver"])
 
-banks = {name for name, row in reported.items() if row["cell"] == BANK_CELL}
+banks = {name for name, row in reported.items() if row["cell"].startswith(BANK_PREFIX)}
 sinks = registers | banks
 
 # Clock network, from the clock ports to the register and bank clock pins

@@ -6,6 +6,7 @@ set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "bu
 set netlist      [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/yuv_sampler.v"}]
 set sdc_file     [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set bank_macro   [expr {[info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeregfile_128x64"}]
 
 file mkdir $build_dir
 
@@ -23,13 +24,13 @@ foreach vt {LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend liberty_files $lib_dir/fakeregfile_128x64.lib
+lappend liberty_files $lib_dir/$bank_macro.lib
 
 set lef_files [list \
     $platform_dir/lef/asap7_tech_1x_201209.lef \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform_dir/lef/fakeregfile_128x64.lef]
+    $platform_dir/lef/$bank_macro.lef]
 
 proc read_libraries {} {
     foreach file $::liberty_files {
