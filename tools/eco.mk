@@ -98,7 +98,7 @@ eco_common = $(call eco_sum,eco/setup.tcl flow/setup.tcl $(LAYOUT_SDC))
 # $(1) build folder
 define eco_gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
-	    -rd def=$(1)/final.def \
+	    -rd def=$(1)/final.def -rd bank=$(BANK_MACRO) \
 	    -rd out=$(1)/final.part.gds
 	mv $(1)/final.part.gds $(1)/final.gds
 endef

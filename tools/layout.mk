@@ -12,8 +12,10 @@ LAYOUT_CTS_START ?= place
 # name, such as a derivative's own floorplan and pins; empty for none
 LAYOUT_STAGES  ?=
 FLOW_HOME      ?= /opt/orfs/flow
+# The bank macro, which the flow's setup and synthesis read by this name
+BANK_MACRO     ?= fakeregfile_128x64
 
-export FLOW_HOME
+export FLOW_HOME BANK_MACRO
 
 # ----------------------------------------------------------------------------
 # Content of the inputs
@@ -85,7 +87,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/scan.odb $(call layout_sum,$(call layout_
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/place.odb $(call layout_sum,flow/picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd def=$(LAYOUT_DIR)/place.def \
+	    -rd def=$(LAYOUT_DIR)/place.def -rd bank=$(BANK_MACRO) \
 	    -rd slots=$(LAYOUT_DIR)/slice_slots.txt \
 	    -rd out=$@
 
@@ -107,13 +109,13 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call layout_sum,flow/merge_gds.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
-	    -rd def=$(LAYOUT_DIR)/final.def \
+	    -rd def=$(LAYOUT_DIR)/final.def -rd bank=$(BANK_MACRO) \
 	    -rd out=$(@:.gds=.part.gds)
 	mv $(@:.gds=.part.gds) $@
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def $(call layout_sum,flow/picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd def=$(LAYOUT_DIR)/final.def \
+	    -rd def=$(LAYOUT_DIR)/final.def -rd bank=$(BANK_MACRO) \
 	    -rd slots=$(LAYOUT_DIR)/slice_slots.txt \
 	    -rd out=$@
 
@@ -322,7 +324,7 @@ views-check: $(views_files)
 	    grep -E "^(Block|Pins|Unconstrained|Netlist|Constraints|worst slack|Macro)" $(FINAL_DIR)/views_check_$$corner.log || true; \
 	done
 	$(PYTHON_EXE) flow/views_compare.py --lef $(VIEWS_DIR)/yuv_sampler.lef --gds $(VIEWS_DIR)/yuv_sampler.gds \
-	    --bank-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	    --bank-lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MACRO).lef
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

@@ -6,6 +6,7 @@ set out_dir  [lindex $argv 0]
 set threads  [expr {[llength $argv] > 1 ? [lindex $argv 1] : 6}]
 set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
 set kit     $::env(FLOW_HOME)/platforms/asap7
+set bank    [expr {[info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeregfile_128x64"}]
 set lib_dir $kit/lib/NLDM
 
 file mkdir $out_dir/reports
@@ -31,13 +32,13 @@ read_liberty [list \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz]
 
 # The SRAM view names no time unit, so it must not come first.
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/$bank.lib
 
 read_lef [list \
     $kit/lef/asap7_tech_1x_201209.lef \
     $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $kit/lef/fakeregfile_128x64.lef]
+    $kit/lef/$bank.lef]
 flow_source $kit/setRC.tcl
 
 # An SLVT cell counts a tenth larger than its LVT twin. That keeps the SLVT
