@@ -32,15 +32,19 @@ EDGES = [
 ]
 DIE_AREA_UM2 = None
 LONE_BANK_END = "east"
+BANK_MACROS = 10
+TIER_MACROS = 5
+PIN_CHANNELS = 4
 
 
 # A derivative's settings file replaces the targets above: its outline
 # (aspect as height over width, with a tolerance in percent), utilization,
 # die area window, pin sides and the end of a tier where the lone bank
-# stands.
+# stands, and where given the number of macros, of macros in a tier and of
+# pin channels.
 def apply_settings(path):
     global ASPECT, ASPECT_TOLERANCE, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, EDGES, DIE_AREA_UM2
-    global LONE_BANK_END, SOUTH_WEST_END, CORNER_UM
+    global LONE_BANK_END, SOUTH_WEST_END, CORNER_UM, BANK_MACROS, TIER_MACROS, PIN_CHANNELS
     settings = json.loads(Path(path).read_text())
     ASPECT = 1.0 / settings["aspect_height_over_width"]
     ASPECT_TOLERANCE = ASPECT * settings["aspect_tolerance_pct"] / 100.0
@@ -51,6 +55,9 @@ def apply_settings(path):
     LONE_BANK_END = settings["lone_bank_end"]
     SOUTH_WEST_END = settings["south_west_end"]
     CORNER_UM = settings["clock_corner_um"]
+    BANK_MACROS = settings.get("bank_macros", BANK_MACROS)
+    TIER_MACROS = settings.get("tier_macros", TIER_MACROS)
+    PIN_CHANNELS = settings.get("pin_channels", PIN_CHANNELS)
 
 # ----------------------------------------------------------------------------
 # DEF and LEF reading
@@ -167,8 +174,8 @@ def check_macros(units, components, sizes, core, results):
     banks = sorted((x, y, orient, name, master) for name, (master, status, x, y, orient) in components.items()
                    if master.startswith("fakeregfile"))
     problems = []
-    if len(banks) != 10:
-        problems.append(f"{len(banks)} banks, not 10")
+    if len(banks) != BANK_MACROS:
+        problems.append(f"{len(banks)} bank macros, not {BANK_MACROS}")
     for x, y, orient, name, master in banks:
         if x is None:
             problems.append(f"{name} unplaced")
@@ -177,16 +184,16 @@ def check_macros(units, components, sizes, core, results):
         return
     width, height = sizes[banks[0][4]]
 
-    # Two tiers of five against the north edge, the lower one mirrored about
+    # Two tiers against the north edge, the lower one mirrored about
     # the horizontal axis and standing under the upper one, bank for bank.
     tiers = {}
     for bank in banks:
         tiers.setdefault(bank[1], []).append(bank)
     levels = sorted(tiers, reverse=True)
     channels = []
-    if len(levels) != 2 or any(len(tiers[level]) != 5 for level in levels):
+    if len(levels) != 2 or any(len(tiers[level]) != TIER_MACROS for level in levels):
         problems.append(f"banks stand in {len(levels)} tiers of {[len(tiers[level]) for level in levels]}, "
-                        "not two of five")
+                        f"not two of {TIER_MACROS}")
     else:
         upper, lower = (sorted(tiers[level]) for level in levels)
         upper_top = levels[0] / units + height
@@ -221,12 +228,12 @@ def check_macros(units, components, sizes, core, results):
                 problems.append(f"{tier[-1][3]} at the east end faces west")
             if LONE_BANK_END == "west" and tier[0][2] not in ("N", "FS"):
                 problems.append(f"{tier[0][3]} at the west end faces east")
-        if len(channels) != 4:
-            problems.append(f"{len(channels)} pin channels, not 4")
+        if len(channels) != PIN_CHANNELS:
+            problems.append(f"{len(channels)} pin channels, not {PIN_CHANNELS}")
     results.append(("floorplan_macros", not problems,
                     "; ".join(problems) if problems else
-                    f"10 banks in two tiers flush north, 4 channels of {min(channels):.2f} to "
-                    f"{max(channels):.2f} um"))
+                    f"{len(banks)} bank macros in two tiers flush north, {len(channels)} channels of "
+                    f"{min(channels):.2f} to {max(channels):.2f} um"))
 
     overlapping = 0
     for name, (master, status, x, y, orient) in components.items():

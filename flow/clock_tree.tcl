@@ -46,14 +46,18 @@ proc new_buffer {name master x y} {
 # Sinks
 # ----------------------------------------------------------------------------
 
+# Each macro of a bank, one or two, has a read and a write clock gate.
 set bank_gates {}
+set macros     0
 foreach inst [$block getInsts] {
-    if {[regexp {u_bank\.u_(read|write)_gate\.u_cell$} [$inst getName]]} {
+    if {[regexp {u_bank\..*u_(read|write)_gate\.u_cell$} [$inst getName]]} {
         lappend bank_gates $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        incr macros
     }
 }
-if {[llength $bank_gates] != 20} {
-    error "expected 20 bank clock gates, found [llength $bank_gates]"
+if {$macros == 0 || [llength $bank_gates] != 2 * $macros} {
+    error "expected 2 clock gates for each of the $macros bank macros, found [llength $bank_gates]"
 }
 
 # Centre of the registers and banks behind a clock port, in microns

@@ -51,7 +51,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # M5 straps cross each bank and drop onto its horizontal M4 supply pins.
-define_pdn_grid -name banks -macro -cells fakeregfile_128x64 \
+define_pdn_grid -name banks -macro -cells $bank_macro \
     -voltage_domains CORE -halo 0
 
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.600
