@@ -30,22 +30,25 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # ----------------------------------------------------------------------------
-# Estimated power
+# Workload power
 # ----------------------------------------------------------------------------
 
-# Until a workload run exists, 80 mW is spread over the logic cells by
-# area, and every bank draws 2.0 mW of its own on top.
+# Each macro draws its view's clock pin energy at the workload's edge rate,
+# its leakage and the allowance of its name in the limits file, and the
+# logic draws the workload's logic power spread by area. Rates and logic
+# power come from a sign-off run of the same function and clocks
+# (IR_BENCH), whose macro clock edges the layout's macros share evenly, or
+# are given (IR_MACRO_EDGES, IR_LOGIC_MW). Data pins and the macros' output
+# nets are left out, about 0.09 mW a 128-word macro.
 set supply_volts 0.7
-set logic_watts  0.080
-set bank_watts   0.002
 
 set logic_cells {}
 set logic_area  0.0
-set banks       {}
+set macros      {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        lappend banks $inst
+        dict lappend macros [$master getName] $inst
         continue
     }
     set signals 0
@@ -61,20 +64,53 @@ foreach inst [$block getInsts] {
     lappend logic_cells $inst $area
     set logic_area [expr {$logic_area + $area}]
 }
-if {[llength $banks] != 10} {
-    error "expected 10 banks, found [llength $banks]"
+if {[dict size $macros] == 0} {
+    error "no macros in $build_dir/place.odb"
+}
+
+if {![info exists ::env(IR_LIMITS)] || $::env(IR_LIMITS) eq ""} {
+    error "IR_LIMITS names no limits file"
+}
+set command [list python3 [file join [file dirname [info script]] macro_power.py] --limits $::env(IR_LIMITS)]
+dict for {name insts} $macros {
+    set views [lsearch -all -inline $liberty_files */$name.lib]
+    if {[llength $views] != 1} {
+        error "no Liberty view of macro $name (BANK_MACRO is $bank_macro)"
+    }
+    lappend command --macro $name [llength $insts] [lindex $views 0]
+}
+foreach {option name} {--bench IR_BENCH --edges IR_MACRO_EDGES --logic-mw IR_LOGIC_MW} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        lappend command $option $::env($name)
+    }
+}
+set model [exec {*}$command]
+puts $model
+
+set macro_watts {}
+foreach line [split $model \n] {
+    if {[regexp {^macro_w (\S+) (\S+)$} $line -> name watts]} {
+        dict set macro_watts $name $watts
+    } elseif {[regexp {^logic_w (\S+)$} $line -> watts]} {
+        set logic_watts $watts
+    }
 }
 
 foreach {inst area} $logic_cells {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$logic_watts * $area / $logic_area}]
 }
-foreach inst $banks {
-    set_pdnsim_inst_power -inst [$inst getName] -power $bank_watts
+set total_watts $logic_watts
+set macro_count 0
+dict for {name insts} $macros {
+    foreach inst $insts {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_watts $name]
+    }
+    set total_watts [expr {$total_watts + [llength $insts] * [dict get $macro_watts $name]}]
+    incr macro_count [llength $insts]
 }
-set total_watts [expr {$logic_watts + [llength $banks] * $bank_watts}]
-puts [format "Power            %.1f mW in %d cells (%.1f um2), %.1f mW in %d banks" \
-    [expr {$logic_watts * 1e3}] [expr {[llength $logic_cells] / 2}] \
-    [expr {$logic_area / $dbu / $dbu}] [expr {[llength $banks] * $bank_watts * 1e3}] [llength $banks]]
+puts [format "Power            %.1f mW in %d cells (%.1f um2), %.1f mW in %d macros" \
+    [expr {$logic_watts * 1e3}] [expr {[llength $logic_cells] / 2}] [expr {$logic_area / $dbu / $dbu}] \
+    [expr {($total_watts - $logic_watts) * 1e3}] $macro_count]
 
 # ----------------------------------------------------------------------------
 # Bump feed points
