@@ -375,6 +375,55 @@ The findings are listed below.
          1,586 hold cells against 1,600
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.10 Release 4.0, the register-file derivative
+----------------------------------------------
+
+The plan of the derivative on 64-word macros (the bank of two halves and
+its select, the outline, the arrangement of twenty macros against the
+data flow, the read path, the tree to forty bank clock gates, grid and
+drop at four bump placements, and the spare centres) was reviewed once
+before its arrangements were compared. One placement of the stacked
+arrangement had run before, to try the stage scripts, and none of its
+figures was used.
+
+.. table::
+
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R58   The derivative's read path adds the half select after the  high      The read path through the macros' data pins is timed  Read path lines of the placement and tree logs
+         macro's 218 ps (240 ps with the 10 % derate) and the wire            at placement for each arrangement before anything     (derivative's arrangement table), sign-off
+         from the upper half, in the same cycle as the rotator's              else is laid out. The latency stays 19 if it meets    ``slack``
+         first stage                                                          the cycle there and after the tree
+   R59   The half is chosen by an address bit. The top bit would    medium    Address bit 0 selects the half, so consecutive rows   Bank bench (reads of each half), sign-off
+         put every access of a plane of up to 64 rows based at 0              of every plane alternate between the two macros       ``power`` by instance
+         into one macro, which then draws a bank's whole power in             (specification, derivative section)
+         one place
+   R60   The tree stage expected exactly 20 bank clock gates, one   high      The stage counts two gates for each macro that it     Clock tree stage log (bank lead of 40 gates), own
+         read and one write gate for each of ten macros; the                  finds and keeps its grouping by channel and tier, so  clock report (skew, insertion)
+         derivative has 40 and two banks may share a channel                  a channel buffer drives the gates of every macro
+                                                                              that faces it
+   R61   Each bank now has two macros' input pins behind one set    medium    The bank-input hold class of the derivative is        Hold report by class beside 1.2 and 3.0
+         of address and data registers, and the bank clock lead of            traced (clock arrival at the macro pins against the   (floorplan document, derivative section)
+         30 ps was set for one macro; hold cells at the bank                  launching registers) before any change
+         inputs may grow
+   R62   The macro block is 149 um wide in a 154 um core, so no     medium    Side pins stand under the tiers: the pins stage       Own floorplan check (pin sides), port report
+         pin of the probe or sample edge can stand beside the                 treats a macro within 5 um of a side edge as          distances by port group
+         tiers with logic next to it                                          standing against it. Probe pins take 0.24 um
+   R63   The tiers stand against the north edge over the whole      medium    The own drop estimate charges each macro its view's   Own drop estimate of each arrangement, sign-off
+         width, so the macros at both ends and the rows of pads               power and allowance and ranks the arrangements.       ``ir`` at four placements
+         that fall between tiers set the drop, and a shifted bump             Sign-off drop runs at the configured placement and
+         array may leave a corner macro far from a pad                        at the three shifted by 20 um
+   R64   The spare stage of the tall layout looked for two          low       The spare stage takes the second channel from the     Spare stage log, spare report of the final DEF
+         channels in each tier; the derivative has five                       west in the lower tier and the fourth in the upper
+                                                                              tier
+   R65   The bench of the derivative rests on a new model of the    medium    The model follows the view (read on ``rclk`` with     Bank bench, seen failing on a select taken from
+         64-word macro, whose fault would pass the locked bench               ``ren_in`` high, output held, a same-edge write not   the write address (a fault of the 4.0
+                                                                              seen) and a bank bench compares the new bank with     configuration)
+                                                                              the 1.2 bank and its 128-word model on every cycle
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 
