@@ -1,0 +1,43 @@
+# ============================================================================
+# ir_estimate.mk    Workload power of the own drop estimate
+# ============================================================================
+
+# The drop analysis reads these from its environment, also when the ir
+# target of layout.mk or tall.mk runs it. IR_BENCH is a sign-off run of the
+# same function at the same clocks, and IR_MACRO_EDGES (PIN=RATE,... for
+# one macro, in edges per second) and IR_LOGIC_MW stand in for it.
+IR_LIMITS      ?= signoff/yuv_sampler.limits.toml
+IR_BENCH       ?= $(BUILD)/signoff/yuv_sampler-3.0
+IR_MACRO_EDGES ?=
+IR_LOGIC_MW    ?=
+
+export IR_LIMITS IR_BENCH IR_MACRO_EDGES IR_LOGIC_MW
+
+# ----------------------------------------------------------------------------
+# Estimate of a placed database
+# ----------------------------------------------------------------------------
+
+# The drop of a placement that is already built, such as one arrangement
+# of a comparison. No rule here lays anything out, so a folder without its
+# place.odb fails.
+ESTIMATE_LAYOUT ?=
+ESTIMATE_DIR    ?= $(BUILD)/ir_estimate/$(notdir $(ESTIMATE_LAYOUT))
+
+.PHONY: ir-estimate
+ir-estimate:
+	@test -n "$(ESTIMATE_LAYOUT)" || { echo "ir-estimate needs ESTIMATE_LAYOUT"; exit 1; }
+	@test -f $(ESTIMATE_LAYOUT)/place.odb || { echo "ir-estimate: $(ESTIMATE_LAYOUT)/place.odb is missing"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR)
+	@echo "layout: ir_estimate $(ESTIMATE_LAYOUT)"
+	@start=$$(date +%s); \
+	if BUILD_DIR=$(ESTIMATE_LAYOUT) IR_DIR=$(ESTIMATE_DIR) POWER_SOURCES=$(IR_SOURCES) \
+	   laypnr -threads $(IR_THREADS) -no_splash -exit flow/ir_analysis.tcl \
+	   > $(ESTIMATE_DIR)/ir_analysis.log 2>&1; then \
+	    grep -E '^(bench|macro |Power)' $(ESTIMATE_DIR)/ir_analysis.log; \
+	    cat $(ESTIMATE_DIR)/ir_summary.txt; \
+	    echo "layout: ir_estimate done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -20 $(ESTIMATE_DIR)/ir_analysis.log; \
+	    echo "layout: ir_estimate failed, see $(ESTIMATE_DIR)/ir_analysis.log"; \
+	    exit 1; \
+	fi
