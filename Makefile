@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
 CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml \
-           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_2_0.toml signoff/yuv_sampler_3_0.toml
+           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_2_0.toml signoff/yuv_sampler_3_0.toml \
+           signoff/yuv_sampler_4_0.toml
 LATEST  := signoff/yuv_sampler_1_3.toml
 SIGNOFF := signoff
 JOBS    ?= 6
@@ -14,8 +15,8 @@ JOBS    ?= 6
 LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_3
 
-.PHONY: all ci model-check bench mutants early grade-early tall-early floorplan-check slice-check vt-check equivalence final-checks \
-        level-checks release-defs cones-1.2 drc-windows signoff clean
+.PHONY: all ci model-check bench mutants early grade-early tall-early rf64-early rf64-sources-check floorplan-check \
+        slice-check vt-check equivalence final-checks level-checks release-defs cones-1.2 drc-windows signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -40,7 +41,7 @@ model-check: eco-sources
 	done
 
 # The bench on the frozen design and on each change's copy, side by side
-bench: eco-sources
+bench: eco-sources rf64-sources
 	@pids=""; \
 	for config in $(CONFIGS); do \
 	    name=$$(basename $$config .toml); \
@@ -90,12 +91,27 @@ tall-early: tall-place
 	python3 checks/slice_placement.py --def $(TALL_FLOW)/place.def --slots $(TALL_FLOW)/slice_slots.txt
 	python3 checks/vt_share.py --def $(TALL_FLOW)/place.def
 
+# The register-file derivative's placement, with its own outline, pin
+# sides and macro tiers
+rf64-early: rf64-place
+	$(SIGNOFF) run signoff/yuv_sampler_4_0.toml --early $(RF64_FLOW)/place.def --out $(BUILD)/signoff/early_4_0 -j $(JOBS)
+	python3 checks/floorplan_check.py --def $(RF64_FLOW)/place.def --floorplan-def $(RF64_FLOW)/floorplan.def \
+	  --chains $(RF64_FLOW)/scan_chains.txt --setup rf64/floorplan.tcl flow/setup.tcl --settings $(RF64_SETTINGS)
+	python3 checks/slice_placement.py --def $(RF64_FLOW)/place.def --slots $(RF64_FLOW)/slice_slots.txt
+	python3 checks/vt_share.py --def $(RF64_FLOW)/place.def
+
+# The derivative's sources equal those of 1.2, byte for byte, but for the
+# bank
+rf64-sources-check: rf64-sources
+	python3 checks/derivative_sources.py --reference $(ECO_1_2_DIR)/src --derivative $(RF64_TREE) \
+	  --changed rtl/bank_sram.sv=$(RF64_SRC)/bank_sram.sv --designs eco/1.2/design.json $(RF64_SRC)/design.json
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: model-check bench mutants synth layout equivalence early floorplan-check slice-check vt-check xprop scan-shift \
-    grade-early tall-early
+    grade-early tall-early rf64-sources-check bank-bench rf64-early
 	$(MAKE) -C $(ECO_1_1_DIR)/src xprop
 	$(MAKE) -C $(ECO_1_2_DIR)/src xprop
 
@@ -168,8 +184,9 @@ cones-1.2: $(ECO_1_1_DIR)/final.v $(ECO_1_2_DIR)/final.v
 	@grep -q '^Changed in form only *0,' $(CONES_1_2).txt \
 	  || { echo "cones: endpoints outside the patch changed in form"; exit 1; }
 
-# Each release's own checks, the power breakdown of 1.2, 1.3, 2.0 and 3.0,
-# and the views of 1.3, of the 1.2 GHz grade and of the tall derivative
+# Each release's own checks, the power breakdown of 1.2, 1.3, 2.0, 3.0 and
+# 4.0, and the views of 1.3, of the 1.2 GHz grade and of the two
+# derivatives
 final-checks:
 	@status=0; \
 	$(MAKE) release-defs || status=1; \
@@ -207,18 +224,30 @@ final-checks:
 	  || status=1; \
 	$(MAKE) power-breakdown FINAL_DIR=$(TALL_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-3.0 || status=1; \
 	$(MAKE) tall-views-check || status=1; \
+	echo "checks: release 4.0"; \
+	$(MAKE) rf64-sources-check || status=1; \
+	$(MAKE) bank-bench || status=1; \
+	$(MAKE) -k level-checks CHECK_DIR=$(RF64_DIR) CHECK_TREE=$(RF64_TREE) SPARES=1 BANK_MACRO=$(RF64_MACRO) \
+	  SIM_EXTRA=$(abspath $(RF64_SRC)/fakeregfile_64x64.sv) \
+	  FLOORPLAN_FLAGS="--setup rf64/floorplan.tcl flow/setup.tcl --settings $(RF64_SETTINGS)" \
+	  SPARE_FLAGS="--revision 0x0102 --read-ends u_reg_block.rdata_q" || status=1; \
+	$(MAKE) hold-report FINAL_DIR=$(RF64_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-4.0/parasitics HOLD_LIMIT=2000 \
+	  BANK_MACRO=$(RF64_MACRO) || status=1; \
+	$(MAKE) power-breakdown FINAL_DIR=$(RF64_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-4.0 BANK_MACRO=$(RF64_MACRO) \
+	  || status=1; \
+	$(MAKE) rf64-views-check || status=1; \
 	exit $$status
 
 # Every level from the committed files: release 1.0 to GDS, the changes of
-# 1.1 to 1.3 on the databases before them, the 1.2 GHz grade and the tall
-# derivative from synthesis to GDS, the views of 1.3, the grade and the
-# derivative, the sign-off
+# 1.1 to 1.3 on the databases before them, the 1.2 GHz grade and the two
+# derivatives from synthesis to GDS, the views of 1.3, the grade and the
+# derivatives, the sign-off
 # command on each release's configuration and the own checks.
 # Each part runs even when one before it fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff:
 	@status=0; \
-	$(MAKE) synth layout-final eco-final views grade-2.0 grade-views tall-3.0 tall-views || status=1; \
+	$(MAKE) synth layout-final eco-final views grade-2.0 grade-views tall-3.0 tall-views rf64-4.0 rf64-views || status=1; \
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run $$config -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \

@@ -406,6 +406,15 @@ see that. This is the only reason for the RTL change of release 1.2.
   Section 14).
 
 
+10.3 Release 4.0
+----------------
+
+Change request: a chip whose memory set offers the 1R1W register file only
+up to 64 words. The bank wrapper is the only RTL change, each bank being
+built from two 64-word macros (Section 13.1). Release 4.0 is a new layout
+from synthesis, like the grades and the tall derivative, and not an
+engineering change on a routed database.
+
 11 Speed grades
 ===============
 
@@ -579,3 +588,139 @@ Section 7.2, whose straps and mesh cover any core. The bump feed points
 are derived anew for the tall die on the same 40 um checkerboard, which
 puts six VDD and six VSS pads over it, and the static drop limit stays 2 %
 per rail.
+
+13 Register-file derivative
+===========================
+
+Release 4.0 is the 1.2 function (ID 0x59530102) at the clocks, port
+budgets and limits of the 1.125 GHz grade, for a chip whose memory set
+offers the 1R1W register file only up to 64 words. Each staging bank of
+Section 3 is built from two 64x64 macros (``fakeregfile_64x64``, 8.36 x
+28.0 um), twenty in all. The bank is the only RTL change. Ports, pin
+sides, registers and behaviour at every port are those of 1.2, and the
+outline, floorplan, power grid and clock tree are new. Its limits give
+each 64-word macro 1.2 mW beside its view's energy, and a die area window
+of 15,000 to 16,900 um2.
+
+13.1 Bank of two halves
+-----------------------
+
+Change request: the chip's memory set has no 128-word register file. This
+is the only reason for the RTL change of release 4.0, which replaces the
+bank wrapper alone. Every other source file is that of 1.2, byte for byte,
+which ``make rf64-sources-check`` tests.
+
+Address bit 0 selects the half for a read and for a write, and bits 6 to 1
+address the word within it. Consecutive rows of a plane then alternate
+between the two macros for every base and row count, so both macros of a
+bank share its accesses evenly. With bit 6, a plane of up to 64 rows based
+at 0 would put every access of a bank on one macro. Each half has its own
+read and write clock gate, enabled only for the half addressed, and its
+macro's read and write enables are the same signals, so one macro is
+clocked for each access, as in 1.2. The read's half bit is registered with
+the read (on ``clk``, loaded only when ``read_enable`` is high, a scan flop
+like every other register), and selects the read data of the two halves.
+Both macros hold their outputs between reads, so ``read_data`` equals that
+of the 1.2 bank on every cycle, the cycles after a read with
+``read_enable`` low included. A read and a write of one word on the same
+edge reach the same macro and return the old word, as in 1.2. The latency
+stays 19 cycles, because the select fits the read cycle (Section 13.4).
+
+13.2 Outline
+------------
+
+The outline is derived as in Section 7.1. The derivative's synthesis at
+888.9 ps gives 3,030.5 um2 of cells, and the twenty macros add 4,681.6 um2
+(LEF area), so 52 % starting utilization asks for a core of 14,831 um2. A
+core of 1.6:1 of that area is 96.28 um high. On the steps of Section 7.1
+the height is 96.12 um (89 steps of 1.08 um), and 1.6 times it is
+153.792 um, exactly 356 steps of 0.432 um. The table below gives the
+result beside the 1.125 GHz grade.
+
+.. table::
+
+   ===========================  ======================  ======================
+   Figure                       1.125 GHz grade         Register-file derivative
+   ===========================  ======================  ======================
+   Core (width x height)        133.056 x 83.16 um      153.792 x 96.12 um
+   Width over height            1.600                   1.600
+   Die                          137.376 x 87.48 um      158.112 x 100.44 um
+   Die area                     12,018 um2              15,881 um2
+   Starting utilization         52.5 %                  52.2 %
+   ===========================  ======================  ======================
+
+The die area lies inside the window of 15,000 to 16,900 um2 of the
+limits.
+
+13.3 Macro arrangement
+----------------------
+
+The twenty macros stand in two tiers of ten against the north edge, where
+the fill port enters, with the lower tier mirrored about the horizontal
+axis and standing 72 nm under the upper one. In each tier five pairs face
+their pins into channels of 13.024 um, and the pairs stand back to back,
+so the block is 148.976 um wide and stands centred in the core with about
+2.4 um to each side edge. The two halves of a bank face each other across
+one channel, half 0 on its west side, with banks 0 to 4 in the upper tier
+and banks 5 to 9 in the lower one, so each channel holds one bank's
+address, enable and write registers and its read select. The word
+rotation and lane registers form the bit-sliced array under the lower
+tier, 40 columns across the block, and the row filter, plane accumulator,
+normalizer and output queue follow it south as bands across the block's
+width. The probe queue, sequencer and register block lie in the rows
+under the bands and at the west end of the array.
+
+Two arrangements of the same places were laid out through global route and
+the tree with the same settings: the halves of a bank stacked in one
+column, and the halves facing across a channel (YUV Sampler Floorplan,
+Section 18). Facing was chosen for its setup slack after the tree and its
+read paths.
+
+13.4 Read path
+--------------
+
+A read leaves the macro 218 ps after its gated clock (240 ps with the
+10 % derate of the typical view), runs down the channel to the select and
+on to the word rotation registers of the array, 29.8 um below a macro's
+pin edge on average. At placement the worst path through a macro's read
+data had 150 ps of setup slack at SS, and after the tree 198 ps, so the
+select needs no stage of its own.
+
+13.5 Pins
+---------
+
+Every port keeps the edge of Section 7. The tiers reach across all but
+2.4 um of the core at each side, so the probe and sample pins stand under
+the tiers, where the rows beside them hold their logic. The table below
+lists the pins by edge.
+
+.. table::
+
+   =======  ===================================  ======  =====  ==================  ========
+   Edge     Ports                                Pins    Layer  Span                Pitch
+   =======  ===================================  ======  =====  ==================  ========
+   West     ``probe_*``                          151     M4     y 3.2 to 39.2 um    0.24 um
+   North    ``fill_*``                           270     M5     x 8.0 to 150.0 um   0.528 um
+   East     ``sample_*``                         48      M4     y 2.9 to 25.5 um    0.48 um
+   South    ``clk``, ``aclk``                    2       M7     x 3.2 and 5.2 um    2.0 um
+   South    resets, AXI4-Lite and scan           133     M5     x 11.4 to 30.4 um   0.144 um
+   =======  ===================================  ======  =====  ==================  ========
+
+13.6 Clock tree and power grid
+------------------------------
+
+The clocks run as in the 1.125 GHz grade. The forty bank clock gates hang
+on a spine of their own, with one buffer for each channel of each tier
+driving the four gates of the two macros that face it, and lead their
+input registers by about 30 ps at FF. The limits are 80 ps of skew and
+350 ps of insertion delay at SS and FF.
+
+The power grid is that of Section 7.2 with the M8 and M9 mesh starting
+with a VDD strap at the west and south core edges. The core is 25 and a
+third pitches of 6 um across, so the mesh then also ends with VDD under
+the east edge, where the bump pads that overhang the die feed the macros
+of the north-east corner. With VSS first, that corner macro stands about
+50 um from the nearest VDD pad wholly on the die. The drop limit is 2 %
+per rail, with the bump array as the configuration places it (a VDD pad
+centred on the die's lower-left corner) and with the array shifted by
+20 um in x, in y and in both.

@@ -112,8 +112,8 @@ puts [format "Utilization      %9.1f %%" \
 #          0 on its west side, banks 0 to 4 in the upper tier (the chosen
 #          arrangement)
 #
-# Facing left 16 ps of setup after the tree where stacked left 10 ps, and
-# its read paths 24 ps more, for 4 % more wire.
+# Facing left more setup slack after the tree (17.9 against 16.8 ps) and
+# on its read paths (185 against 171 ps), with 2 % less wire.
 set arrangement facing
 if {[info exists ::env(BANK_ARRANGEMENT)] && $::env(BANK_ARRANGEMENT) ne ""} {
     set arrangement $::env(BANK_ARRANGEMENT)
@@ -145,14 +145,14 @@ set track_phase 0.162
 set block_offset [expr {($core_width - $block_width) / 2}]
 set block_lx [expr {$core_lx + [snap_down [expr {$block_offset - $track_phase}] $step_x] + $track_phase}]
 
-# Tier bottoms on the track pitch: the upper tier as high as the core
-# allows, the lower tier just under it. The pins of a macro mirrored about
-# the horizontal axis lie half a pitch off, so the lower tier stands half a
-# pitch up.
-set mirror_shift 0.024
+# The upper tier stands on the track pitch as high as the core allows.
+# The macro's 28 um is not a whole number of pitches, so the lower tier,
+# mirrored about the horizontal axis, stands 72 nm under it, where its pins
+# fall on the upper tier's track phase. At 24 nm, as in the 128-word
+# layouts, the router counted the facing M4 obstructions as spacing faults.
+set tier_gap 0.072
 set upper_ly [snap_down [expr {$core_uy - $bank_height}] $bank_step_y]
-set lower_ly [expr {[snap_down [expr {$upper_ly - $bank_height - $bank_spacing - $mirror_shift}] \
-    $bank_step_y] + $mirror_shift}]
+set lower_ly [expr {$upper_ly - $bank_height - $tier_gap}]
 
 proc orientation {side mirrored} {
     if {!$mirrored} {
@@ -287,21 +287,31 @@ set edge_column 3.24
 set band_lx $block_lx
 set band_ux [expr {min($block_lx + $block_width, $core_ux - $edge_column)}]
 set band_width [expr {$band_ux - $band_lx}]
+# A band across the block's 149 um would spread the output queue's
+# registers from one side edge to the other, so the queue takes a block at
+# the east end under the normalizer's band instead, beside the sample pins.
+set queue_height 4.32
 set y $array_low
 foreach unit $units {
     if {![dict exists $members $unit]} {
         error "no cells of $unit"
     }
-    set height [snap_up [expr {[dict get $areas $unit] / $density / $band_width}] $row_height]
+    set lx $band_lx
+    if {$unit eq "u_output_queue"} {
+        set height $queue_height
+        set lx [expr {$band_ux - [snap_up [expr {[dict get $areas $unit] / $density / $height}] $site_width]}]
+    } else {
+        set height [snap_up [expr {[dict get $areas $unit] / $density / $band_width}] $row_height]
+    }
     set region [odb::dbRegion_create $block ${unit}_region]
-    odb::dbBox_create $region [expr {round($band_lx * $dbu)}] [expr {round(($y - $height) * $dbu)}] \
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round(($y - $height) * $dbu)}] \
         [expr {round($band_ux * $dbu)}] [expr {round($y * $dbu)}]
     set group [odb::dbGroup_create $region ${unit}_group]
     foreach inst [dict get $members $unit] {
         $group addInst $inst
     }
     puts [format "Region %-20s %5d cells, %6.1f um2, x %.1f to %.1f, y %.1f to %.1f um" $unit \
-        [llength [dict get $members $unit]] [dict get $areas $unit] $band_lx $band_ux [expr {$y - $height}] $y]
+        [llength [dict get $members $unit]] [dict get $areas $unit] $lx $band_ux [expr {$y - $height}] $y]
     set y [expr {$y - $height}]
 }
 if {$y < $core_ly} {

@@ -90,9 +90,12 @@ set west_pins [port_bits {
     probe_chroma_frac probe_chroma_recip
 }]
 
-set north_pins [port_bits {
-    fill_valid fill_ready fill_plane fill_row fill_word fill_data
-}]
+# The fill handshake and address stand in the middle of the north edge,
+# over the fill register, with the data bits on both sides of them.
+set fill_data  [port_bits fill_data]
+set fill_half  [expr {[llength $fill_data] / 2}]
+set north_pins [concat [lrange $fill_data 0 [expr {$fill_half - 1}]] \
+    [port_bits {fill_valid fill_ready fill_plane fill_row fill_word}] [lrange $fill_data $fill_half end]]
 
 set east_pins [port_bits {
     sample_valid sample_ready sample_y sample_cb sample_cr sample_tag

@@ -50,3 +50,33 @@ sequence that the documents allow.
   93 of seed 2 holds the same enable term at 1 and is hidden the same way.
 
 No change was made to the design or to the draw for any of them.
+
+3 Release 4.0
+=============
+
+The mutant and coverage checks of the 4.0 configuration (run
+mutants-4.0, on the derivative's sources with the locked testbench) caught
+29 of 30 mutants over all modules and 19 of 20 in control logic, against
+the bars of 26 and 14, and coverage passed 3 of 3 items. The table below
+lists the survivors.
+
+.. table::
+
+   ========  =============================================================  ==========================
+   Survivor  Change                                                         Covered by
+   ========  =============================================================  ==========================
+   29        Bit 50 of bank 0's write data stuck at 0 at the write data     Bank testbench
+             pins of half 1
+   90        ``product_valid_q`` inverted in the Y result gate's enable,    No port shows it
+             as in Section 2
+   ========  =============================================================  ==========================
+
+Survivor 29 stores a word with bit 50 cleared in the odd rows of bank 0,
+and no test of the locked testbench showed the change at a port. Why no
+test reaches it was not traced. The same change made to
+the bank wrapper (``rf64/bank_sram.sv``, data bit 50 cleared at the write
+data of half 1) fails the bank testbench (``make bank-bench
+BANK_BENCH_DUT=...``), whose random words set every bit in both halves.
+It read 10,012 mismatches against the 1.2 bank, the first at cycle 1,224.
+The locked testbench is not changed, and the design is not changed for
+either survivor.
