@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # A change's copy of the sources may add cell models of its own.
-SIM_MODELS := tb/fakeregfile_128x64.sv $(sort $(wildcard tb/cells/*.sv))
+# Models of other macros, such as a derivative's, from the command line
+SIM_EXTRA  ?=
+SIM_MODELS := tb/fakeregfile_128x64.sv $(sort $(wildcard tb/cells/*.sv)) $(SIM_EXTRA)
 
 .PHONY: xprop
 

@@ -159,7 +159,8 @@ rf64-views-check: rf64-views
 
 # Each arrangement of rf64/floorplan.tcl through placement with a global
 # route, the spare stage and the clock tree with the same settings, side by
-# side in folders of their own
+# side in folders of their own, then their read paths, the drop estimate
+# with the derivative's feed points, and the table of rf64/compare.py
 RF64_COMPARE      := $(RF64_DIR)/compare
 RF64_ARRANGEMENTS := stacked facing
 
@@ -174,7 +175,15 @@ rf64-compare: $(RF64_NETLIST)
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for arrangement in $(RF64_ARRANGEMENTS); do tail -3 $(RF64_COMPARE)/$$arrangement.log; done; \
-	exit $$status
+	[ $$status = 0 ] || exit 1
+	@$(MAKE) --no-print-directory rf64-read-paths
+	@for arrangement in $(RF64_ARRANGEMENTS); do \
+	    $(MAKE) --no-print-directory ir-estimate ESTIMATE_LAYOUT=$(RF64_COMPARE)/$$arrangement \
+	        ESTIMATE_DIR=$(RF64_COMPARE)/ir/$$arrangement IR_SOURCES=signoff/yuv_sampler_4_0.power.toml \
+	        IR_LIMITS=signoff/yuv_sampler_rf64.limits.toml BANK_MACRO=$(RF64_MACRO) || exit 1; \
+	done
+	python3 $(RF64_SRC)/compare.py $(RF64_COMPARE)/ir $(addprefix $(RF64_COMPARE)/,$(RF64_ARRANGEMENTS)) \
+	    | tee $(RF64_COMPARE)/table.txt
 
 .PHONY: rf64-compare rf64-compare-one
 rf64-compare-one:
