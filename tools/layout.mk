@@ -154,6 +154,26 @@ hold-report: $(FINAL_DIR)/final.odb
 	   > $(FINAL_DIR)/hold_report.log 2>&1 || { tail -20 $(FINAL_DIR)/hold_report.log; exit 1; }
 	@sed -n '/^Hold buffers of/,/^Need/p; /^Hold buffers within/p' $(FINAL_DIR)/hold_report.log
 
+# The bank input hold of one stage database: lead, parts of each bank pin's
+# worst hold path, slack without the chains and the origin of each cell.
+# No prerequisite, so it never rebuilds a layout.
+TRACE_STAGE  ?= final
+TRACE_WIRES  ?= extraction
+TRACE_REMOVE ?=
+TRACE_BASE   ?=
+TRACE_DIR    ?= build/hold_trace
+TRACE_LABEL  ?= $(subst /,_,$(TRACE_STAGE))_$(if $(SPEF_DIR),signoff,$(TRACE_WIRES))
+
+.PHONY: hold-trace
+hold-trace:
+	@mkdir -p $(TRACE_DIR)
+	@BUILD_DIR=$(FINAL_DIR) SDC_FILE=$(LAYOUT_SDC) BANK_MACRO=$(BANK_MACRO) SPEF_DIR=$(SPEF_DIR) \
+	   TRACE_STAGE=$(TRACE_STAGE) TRACE_WIRES=$(TRACE_WIRES) TRACE_REMOVE=$(TRACE_REMOVE) \
+	   TRACE_BASE="$(TRACE_BASE)" TRACE_DIR=$(TRACE_DIR) TRACE_LABEL=$(TRACE_LABEL) \
+	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/hold_trace.tcl \
+	   > $(TRACE_DIR)/$(TRACE_LABEL).log 2>&1 || { tail -20 $(TRACE_DIR)/$(TRACE_LABEL).log; exit 1; }
+	@sed -n '/^Bank input ends/,/^Hold trace took/p' $(TRACE_DIR)/$(TRACE_LABEL).log
+
 port-report: $(FINAL_DIR)/final.odb
 	@for corner in SS TT FF; do \
 	    BUILD_DIR=$(FINAL_DIR) SDC_FILE=$(LAYOUT_SDC) SPEF_DIR=$(SPEF_DIR) PORT_CORNER=$$corner \

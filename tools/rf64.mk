@@ -25,17 +25,22 @@ RF64_CORE     := $(if $(wildcard $(RF64_SETTINGS)),$(shell python3 -c \
 # ----------------------------------------------------------------------------
 
 # A copy of the 1.2 sources with the derivative's bank. Its synthesis reads
-# the 64-word macro, and reruns only for new content.
+# the 64-word macro. The copy is replaced, and its time stamp renewed, only
+# when its content changes, since a sign-off run may be reading it.
 $(RF64_TREE)/.copied: $(ECO_1_2_DIR)/src/.patched $(call eco_sum,$(RF64_SRC)/bank_sram.sv)
 	@rm -rf $(RF64_TREE).part
 	@mkdir -p $(RF64_TREE).part
 	@(cd $(ECO_1_2_DIR)/src && tar -cf - $(ECO_COPIED)) | tar -xf - -C $(RF64_TREE).part
 	@cp $(RF64_SRC)/bank_sram.sv $(RF64_TREE).part/rtl/bank_sram.sv
-	@if [ -d $(RF64_TREE)/build ]; then mv $(RF64_TREE)/build $(RF64_TREE).part/build; fi
-	@rm -rf $(RF64_TREE)
-	@mv $(RF64_TREE).part $(RF64_TREE)
-	@touch $@
-	@echo "rf64: 1.2 sources with the two-half bank in $(RF64_TREE)"
+	@if [ -f $@ ] && diff -rq --exclude=build --exclude=.copied $(RF64_TREE) $(RF64_TREE).part > /dev/null; then \
+	    rm -rf $(RF64_TREE).part; \
+	else \
+	    if [ -d $(RF64_TREE)/build ]; then mv $(RF64_TREE)/build $(RF64_TREE).part/build; fi; \
+	    rm -rf $(RF64_TREE); \
+	    mv $(RF64_TREE).part $(RF64_TREE); \
+	    touch $@; \
+	    echo "rf64: 1.2 sources with the two-half bank in $(RF64_TREE)"; \
+	fi
 
 $(RF64_NETLIST): $(RF64_TREE)/.copied
 	@echo "rf64: synthesis of $(RF64_TREE)"
