@@ -184,6 +184,10 @@ cones-1.2: $(ECO_1_1_DIR)/final.v $(ECO_1_2_DIR)/final.v
 	@grep -q '^Changed in form only *0,' $(CONES_1_2).txt \
 	  || { echo "cones: endpoints outside the patch changed in form"; exit 1; }
 
+# Pins of the derivative over 30 um from their first or last cell, each
+# explained in the floorplan document (YUV Sampler Floorplan, Section 18.5)
+RF64_FAR_PINS := 'scan_*' 'fill_*' probe_valid probe_ready 'probe_chroma_x[1]' 'probe_chroma_y[0]' rst_n sample_ready
+
 # Each release's own checks, the power breakdown of 1.2, 1.3, 2.0, 3.0 and
 # 4.0, and the views of 1.3, of the 1.2 GHz grade and of the two
 # derivatives
@@ -231,9 +235,11 @@ final-checks:
 	  SIM_EXTRA=$(abspath $(RF64_SRC)/fakeregfile_64x64.sv) \
 	  FLOORPLAN_FLAGS="--setup rf64/floorplan.tcl flow/setup.tcl --settings $(RF64_SETTINGS)" \
 	  SPARE_FLAGS="--revision 0x0102 --read-ends u_reg_block.rdata_q" || status=1; \
+	python3 checks/port_distances.py --def $(RF64_DIR)/final.def --allow $(RF64_FAR_PINS) || status=1; \
 	$(MAKE) hold-report FINAL_DIR=$(RF64_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-4.0/parasitics HOLD_LIMIT=2000 \
 	  BANK_MACRO=$(RF64_MACRO) || status=1; \
 	$(MAKE) power-breakdown FINAL_DIR=$(RF64_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-4.0 BANK_MACRO=$(RF64_MACRO) \
+	  POWER_LIMITS=signoff/yuv_sampler_rf64.limits.toml \
 	  || status=1; \
 	$(MAKE) rf64-views-check || status=1; \
 	exit $$status

@@ -7,6 +7,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -15,7 +16,6 @@ UNITS = ["u_probe_queue", "u_assembly_sequencer", "u_fill_writer", "u_staging_bu
          "u_output_queue", "u_reg_block"]
 CLOCK_PORTS = {"port:clk", "port:aclk"}
 BANK_PREFIX = "fakeregfile_"
-BANK_ALLOWANCE_W = 2.0e-3
 TOLERANCE = 0.01
 
 
@@ -55,9 +55,13 @@ def vt_of(cell):
     return match.group(1) if match else "bank view" if cell.startswith(BANK_PREFIX) else "other"
 
 
-if len(sys.argv) != 3:
-    fail("usage: power_breakdown.py INPUT_DIR BUILD_DIR")
+if len(sys.argv) != 4:
+    fail("usage: power_breakdown.py INPUT_DIR BUILD_DIR LIMITS")
 in_dir, build_dir = Path(sys.argv[1]), Path(sys.argv[2])
+
+# Each macro's allowance beside its view, from the limits of the release
+limits = tomllib.loads(Path(sys.argv[3]).read_text())
+allowances_mw = limits.get("power", {}).get("macro_mw", {})
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -213,7 +217,13 @@ rows[("(b) register clock pins", "register clock pins")] = [len(registers), cloc
 data = rows[("(c) register data", "register data")]
 data[1] -= clock_pin
 data[4] -= clock_pin
-rows[("(f) banks", "bank allowance")] = [len(banks), 0.0, 0.0, 0.0, BANK_ALLOWANCE_W * len(banks)]
+allowance = 0.0
+for name in banks:
+    cell = reported[name]["cell"]
+    if cell not in allowances_mw:
+        fail(f"{sys.argv[3]} gives no allowance for {cell}")
+    allowance += allowances_mw[cell] * 1e-3
+rows[("(f) banks", "bank allowance")] = [len(banks), 0.0, 0.0, 0.0, allowance]
 
 # ----------------------------------------------------------------------------
 # Power table
