@@ -360,6 +360,8 @@ views-clean:
 # and the figures. POWER_RUN names the sign-off run's folder.
 POWER_RUN ?= $(BUILD)/signoff/yuv_sampler-1.3
 POWER_DIR ?= $(BUILD)/power/$(notdir $(POWER_RUN))
+# The limits that give each macro's allowance
+POWER_LIMITS ?= signoff/yuv_sampler.limits.toml
 
 .PHONY: power-breakdown
 power-breakdown: $(FINAL_DIR)/final.odb
@@ -370,7 +372,7 @@ power-breakdown: $(FINAL_DIR)/final.odb
 	BUILD_DIR=$(POWER_DIR) POWER_DATABASE=$(FINAL_DIR)/final.odb POWER_INPUTS=$(POWER_DIR)/in \
 	   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/power_breakdown.tcl \
 	   > $(POWER_DIR)/power_breakdown.log 2>&1 || { tail -20 $(POWER_DIR)/power_breakdown.log; exit 1; }
-	python3 flow/power_breakdown.py $(POWER_DIR)/in $(POWER_DIR)
+	python3 flow/power_breakdown.py $(POWER_DIR)/in $(POWER_DIR) $(POWER_LIMITS)
 	@for mode in func shift; do \
 	    BUILD_DIR=$(POWER_DIR) SLACK_DATABASE=$(FINAL_DIR)/final.odb SLACK_SPEF=$(POWER_DIR)/in/TT.spef SDC_FILE=$(LAYOUT_SDC) \
 	    SLACK_MODE=$$mode laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/vt_slack.tcl \
