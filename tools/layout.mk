@@ -249,6 +249,8 @@ VIEWS_DIR      ?= build/views
 VIEWS_DATABASE ?= $(FINAL_DIR)/final.odb
 VIEWS_THREADS  ?= 4
 VIEW_PERIODS   ?= 888.9 1777.8
+# Bank macros that the GDS holds
+VIEWS_BANKS    ?= 10
 
 views_inputs = $(VIEWS_DATABASE) $(call layout_sum,flow/views.tcl) $(layout_common)
 
@@ -344,7 +346,7 @@ views-check: $(views_files)
 	    grep -E "^(Block|Pins|Unconstrained|Netlist|Constraints|worst slack|Macro)" $(FINAL_DIR)/views_check_$$corner.log || true; \
 	done
 	$(PYTHON_EXE) flow/views_compare.py --lef $(VIEWS_DIR)/yuv_sampler.lef --gds $(VIEWS_DIR)/yuv_sampler.gds \
-	    --bank-lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MACRO).lef
+	    --bank-lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MACRO).lef --banks $(VIEWS_BANKS)
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
