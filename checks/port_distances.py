@@ -4,7 +4,7 @@
 # ============================================================================
 
 import argparse
-import math
+import fnmatch
 import re
 import statistics
 import sys
@@ -53,7 +53,8 @@ def main():
     parser = argparse.ArgumentParser(description="Distance from each pin to the nearest cell on its net.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limit", type=float, default=30.0, help="distance in um that a pin may not exceed")
-    parser.add_argument("--allow", nargs="*", default=[], help="pins over the limit that the floorplan explains")
+    parser.add_argument("--allow", nargs="*", default=[],
+                        help="pins or patterns of pins over the limit that the floorplan document explains")
     args = parser.parse_args()
 
     cells, pins, nets = read_def(args.def_file)
@@ -82,7 +83,11 @@ def main():
                   f"{statistics.median(values):10.1f} {max(values):8.1f} {over:10d}")
     if unread:
         print(f"pins with no cell on their net: {len(unread)} ({', '.join(unread[:4])}{', ...' if len(unread) > 4 else ''})")
-    unexplained = [(pin, distance) for pin, distance in far if pin not in args.allow]
+    # A name with a star stands for a group; any other names one pin, brackets and all.
+    def explained(pin):
+        return any(fnmatch.fnmatchcase(pin, name) if "*" in name else pin == name for name in args.allow)
+
+    unexplained = [(pin, distance) for pin, distance in far if not explained(pin)]
     for pin, distance in far:
         print(f"over the limit: {pin} {distance:.1f} um{'' if (pin, distance) in unexplained else ' (explained)'}")
     if unexplained:
