@@ -384,7 +384,7 @@ data flow, the read path, the tree to forty bank clock gates, grid and
 drop at four bump placements, and the spare centres) was reviewed once
 before its arrangements were compared. One placement of the stacked
 arrangement had run before, to try the stage scripts, and none of its
-figures was used.
+figures was used. Findings R66 to R70 came from the runs that followed.
 
 .. table::
 
@@ -422,6 +422,25 @@ figures was used.
          64-word macro, whose fault would pass the locked bench               ``ren_in`` high, output held, a same-edge write not   the write address (a fault of the 4.0
                                                                               seen) and a bank bench compares the new bank with     configuration)
                                                                               the 1.2 bank and its 128-word model on every cycle
+   R66   Found by the first full run: the lower tier stood 24 nm    high      The lower tier stands 72 nm under the upper one, one  Route stage of every later run (no marker), sign-
+         under the upper one, as in the 128-word layouts, and the             M4 pitch lower, which keeps its pins on the upper     off ``drc``
+         router counted the facing M4 obstructions of each pair as            tier's track phase
+         10 spacing faults
+   R67   Found by the pin distance check on the second run: the     medium    The output queue takes a block at the east end        Pin distance check in the final checks (seen
+         output queue's band ran across the 149 um block and the              beside the sample pins, and the fill handshake pins   failing with one pin left out), floorplan
+         fill handshake pins stood at the west end of the north               stand over the middle channel. The 32 pins still      document, Section 18.5
+         edge, so 59 pins stood over 30 um from their first or                over 30 um are explained one by one
+         last cell
+   R68   The power breakdown charged every macro 2.0 mW of          medium    The breakdown takes each macro's allowance from the   ``make power-breakdown`` within 1 % of sign-off
+         allowance, the 128-word figure, and missed the 4.0 sign-             release's limits                                      for every release
+         off power by 21.3 %
+   R69   A report target on the derivative's final database remade  medium    The source copy is replaced only when its content     Sign-off run of the working copy, release run
+         its source copy and layout while a sign-off run read them            changes, and the interrupted sign-off run was         from a clean clone
+                                                                              discarded
+   R70   Found by the hold trace: the tree stage's repair pads      low       Kept: 1,416 hold cells against the goal of 2,000,     Hold trace and hold report by class (floorplan
+         about 460 bank input ends that already meet the 6 ps                 and the tree stage's repair stays that of the other   document, Section 18.6)
+         margin, and the recovery keeps most of them, since its               releases
+         need counts the chain's own wire
    ====  =========================================================  ========  ====================================================  =================================================
 
 2 Notes

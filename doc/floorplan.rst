@@ -1126,3 +1126,361 @@ The power of the derivative's final database with the workload at
 The derivative spends less on logic and hold cells, since it was
 synthesized and laid out with the flavor recovery of 1.3, and more on the
 clock network, whose trunk is longer in the tall die.
+
+18 The register-file derivative
+===============================
+
+Release 4.0 lays out the 1.2 function with each bank built from two
+64-word macros, twenty in all, in a core of 153.792 x 96.12 um (YUV
+Texture Sampler Specification, Section 13). The stages that differ from
+the 1.125 GHz layout are the floorplan, the pins, the power grid and the
+spare stage in ``rf64/``, and its settings are in ``rf64/settings.json``.
+The other stages are those of ``flow/`` and of releases 1.3 and 2.0, with
+the tree stage counting two clock gates for each macro. Every figure of
+this section is from the final database of the working run, built from
+the design files of commit bd449fa, and its sign-off run (run
+signoff-4.0-working), unless a run is named.
+
+18.1 Arrangement
+----------------
+
+The twenty macros stand in two tiers of ten against the north edge, five
+facing pairs to a tier, and the block of 148.976 um stands centred in the
+core from x 4.482 um. The two halves of a bank face each other across a
+channel of 13.024 um, and the lower tier stands 72 nm under the upper
+one. Two assignments of banks to these places were laid out through the
+tree with the same settings (``runs/rf64_floorplan.rst``). The table below
+gives the figures of the second comparison, made with the final scripts.
+
+.. table::
+
+   ===========  =======  ========  ========  ==========  ==========  ========
+   Arrangement  Wire     Tree WNS  Hold      Read path   Read path   Drop VDD
+                (um)     (ps)      cells     placement   tree        estimate
+                                             (ps)        (ps)        (%)
+   ===========  =======  ========  ========  ==========  ==========  ========
+   stacked      304,895  +16.8     1,517     +85.7       +170.9      1.35
+   facing       298,109  +17.9     1,518     +140.0      +185.2      1.35
+   ===========  =======  ========  ========  ==========  ==========  ========
+
+Facing leads on setup after the tree, on the read paths and on wire
+length, and was chosen. Both use the same places, so the drop and the
+distance from a pin edge down to the lane array (29.7 um on average) are
+the same.
+
+18.2 Regions and slice slots
+----------------------------
+
+The row filter, plane accumulator and normalizer lie in bands across the
+block's width under the lane array, each sized for its cells at 60 %
+density, and stop 3.24 um short of the core's east edge. The output
+queue takes a block of 29.8 x 4.32 um at the east end under the
+normalizer's band, beside the sample pins, since a band 149 um long put
+28 of the 48 sample pins 50 to 131 um from their registers.
+
+.. table::
+
+   ========================  ======  ==========  ===============  ==============
+   Region                    Cells   Area (um2)  x (um)           y (um)
+   ========================  ======  ==========  ===============  ==============
+   Row filter                3,558   478.6       4.5 to 152.7     21.9 to 27.3
+   Plane accumulator         2,891   376.0       4.5 to 152.7     17.6 to 21.9
+   Normalizer                1,917   270.9       4.5 to 152.7     14.3 to 17.6
+   Output queue              411     77.3        122.9 to 152.7   10.0 to 14.3
+   ========================  ======  ==========  ===============  ==============
+
+The lane array takes the 51 rows from y 27.27 to 41.04 um under the lower
+tier, 10 bit bands and 40 columns of 3.724 um from x 4.482 um, so a
+rotation spans the block's 149 um. In the final database 320 of 320 lane
+registers lie within 2 um of their slot.
+
+18.3 Power grid and drop
+------------------------
+
+The grid is that of Section 5 with the M8 and M9 mesh starting with VDD,
+so that the mesh has a VDD strap under the east core edge as under the
+west one (specification, Section 13.6). The bump array puts 8 VDD and 6
+VSS pads over the die, with 27 and 21 feed points under them
+(``signoff/yuv_sampler_4_0.power.toml``). The twenty macros draw 60.5 of
+the block's 75.1 mW, 3.0 mW each. The sign-off drop at the four
+placements of the bump array is listed below (runs bump-placements-4.0).
+
+.. table::
+
+   ===================  ======  ======  =====================================
+   Bump origin (um)     VDD     VSS     Worst instance
+                        (%)     (%)
+   ===================  ======  ======  =====================================
+   (0, 0), configured   1.32    1.30    bank 1, half 0 (VDD)
+   (20, 0)              1.46    1.49    bank 0, half 0 (VSS)
+   (0, 20)              1.23    1.29    bank 4, half 1 (VSS)
+   (20, 20)             1.22    1.09    bank 1, half 0 (VDD)
+   ===================  ======  ======  =====================================
+
+Every placement meets the 2 % limit with 0.5 points or more to spare. The
+own estimate read 1.35 % and 1.23 % on the placed database at the
+configured placement.
+
+18.4 Clock tree
+---------------
+
+The trunk of ``clk`` runs from the corner pin to a tap at (67.0, 37.6) um,
+under the middle of the lane array, and that of ``aclk`` to the register
+block at (28.1, 4.0) um. The bank spine has ten buffers, one at the pin
+edge of each channel in each tier, each driving the four gates of the two
+macros that face it. The figures below are from the own clock report on
+the final database.
+
+.. table::
+
+   ======  ========  ===========  ===============
+   Corner  Skew      Insertion    Bank lead
+           (ps)      (ps)         (ps)
+   ======  ========  ===========  ===============
+   SS      25.2      259.1        44.5 to 56.1
+   FF      19.7      173.1        28.5 to 36.1
+   ======  ========  ===========  ===============
+
+18.5 Pin distances
+------------------
+
+The distance from each pin to the first cell of its input net or the last
+cell of its output net is listed below by port group (``python3
+checks/port_distances.py``). Nineteen reserved AXI4-Lite data inputs
+reach no cell.
+
+.. table::
+
+   ============  ======  ==========  ========  ===========
+   Ports         Pins    Median      Max       Over 30 um
+                         (um)        (um)
+   ============  ======  ==========  ========  ===========
+   ``probe_*``   151     9.5         44.7      4
+   ``fill_*``    270     9.1         69.6      7
+   ``sample_*``  48      6.9         37.3      1
+   ``axi_*``     79      3.4         11.9      0
+   ``scan_*``    33      34.0        125.2     19
+   Clocks        2       1.9         1.9       0
+   Resets        2       2.6, 36.1   36.1      1
+   ============  ======  ==========  ========  ===========
+
+The pins over 30 um have these reasons, and the own check passes only
+for them (``RF64_FAR_PINS`` in the Makefile).
+
+- Scan (19): the scan stage stitches each chain over the registers of its
+  part of the die and ends it where its last register stands, while the
+  scan pins stand together at the south edge. Shift runs at 5 ns with
+  budgets of 2.25 ns, and every chain shifts.
+- Fill (7): the tiers stand 56 um tall against the north edge, so every
+  fill net runs down a channel to the rows under them. The handshake and
+  address pins stand over the middle channel, 48 to 70 um above the fill
+  register (``fill_valid``, ``fill_ready``, ``fill_plane``), and four data
+  bits reach their write register in a channel 31 to 39 um away.
+- Probe (4), ``rst_n`` and ``sample_ready``: the placer put the port
+  buffer beside the register that it feeds, 33 to 45 um along the rows
+  from the pin.
+
+In 3.0, 14 of the 48 sample pins stood over 30 um from their cells.
+
+18.6 Hold cells
+---------------
+
+Each bank of the derivative is built from two 64-word macros, and the nets
+to the bank input pins reach two macro pins each at the median, against
+one in 3.0. The 20 macros have 1,560 timed input pins, against 800 for the
+ten macros of 3.0, since the write masks are tied high and are not timed.
+The view of the 64-word macro gives every input pin a hold time of 50 ps,
+as that of the 128-word macro does. The figures of this section are at FF
+and come from ``flow/hold_trace.tcl`` (``make hold-trace``), run on the
+stage databases of the derivative and of 3.0, and on each final database
+with its sign-off parasitics.
+
+The tree stage sets the lead of each bank clock pin over the mean arrival
+of the registers that drive the bank's inputs (Section 10.1). The lead of
+each bank at FF is listed below as the range over the read and write clock
+pins of its macros, at the tree stage on estimated wires and on the final
+database with the sign-off parasitics.
+
+.. table::
+
+   ====  ==============  ===============  ===============
+   Bank  4.0 tree (ps)   4.0 final (ps)   3.0 final (ps)
+   ====  ==============  ===============  ===============
+   0     29.7 to 30.1    32.6 to 32.9     29.7
+   1     29.8 to 30.3    32.5 to 33.0     31.1 to 31.2
+   2     29.9 to 30.3    31.3 to 31.8     34.6
+   3     28.9 to 29.2    32.6 to 32.9     29.2 to 29.3
+   4     26.7 to 26.9    29.2 to 29.5     27.0 to 27.5
+   5     27.0 to 27.1    27.8 to 28.1     34.0 to 35.1
+   6     27.5 to 27.7    28.3 to 28.6     35.0 to 35.3
+   7     28.7 to 28.9    29.0 to 29.2     33.3 to 34.6
+   8     33.0 to 34.1    34.5 to 35.7     32.1 to 33.5
+   9     29.8 to 30.0    33.8 to 34.1     34.3
+   ====  ==============  ===============  ===============
+
+A hold check takes the launch at the early arrival of the register's clock
+and the capture at the late arrival of the bank's, and the derates of the
+constraints part the two, so the check sees less than the lead. The launch
+less the capture of each bank input pin has a median of 7.5 ps at the tree
+stage and 11.0 ps on the final database, against 11.1 and 13.8 ps in 3.0.
+
+To find what the lead and the placement leave to the hold cells, every
+hold chain of the tree stage's database was taken out and the bank input
+pins were timed again with the stage's own placement estimates. The
+medians of the parts of each pin's worst hold path are listed below. The
+medians of the parts do not add up to the median slack.
+
+.. table::
+
+   ===============================  ============  ==========
+   Part                             4.0           3.0
+   ===============================  ============  ==========
+   Launch clock, early (ps)         156.0         152.8
+   Clock to output (ps)             32.3          31.4
+   Data path to the bank pin (ps)   29.8          16.4
+   Capture clock, late (ps)         149.4         141.1
+   Bank hold time (ps)              50.0          50.0
+   Uncertainty less pessimism (ps)  5.7           5.7
+   Slack (ps)                       14.3          2.6
+   Pins under 6 ps                  58 of 1,560   607 of 800
+   Pins under 0 ps                  0             257
+   ===============================  ============  ==========
+
+The data path of 4.0 is 13.4 ps longer, on nets that run to two macros,
+and more than makes up for a launch less capture that is 3.6 ps shorter. Without hold cells no bank input pin of 4.0 fails hold, and 58
+are under the 6 ps margin of the tree stage's repair. In all, 1,026 hold
+ends of the tree database are under that margin. The stage's repair
+reported 1,025, so the database with its chains taken out stands for the
+one that the repair started from.
+
+The bank input cells and the ends behind them at each stage database are
+listed below, with the parasitics that the stage's own hold repair used.
+
+.. table::
+
+   ==========  ======================  =========  ========  =========  ========
+   Stage       Parasitics of           4.0 cells  4.0 ends  3.0 cells  3.0 ends
+               the repair
+   ==========  ======================  =========  ========  =========  ========
+   Clock tree  placement estimates     569        974       774        773
+   Route       global route estimates  576        981       932        790
+   ECO         extracted               586        991       933        790
+   Unpad       extracted               381        760       546        546
+   Recover     extracted               414        793       764        740
+   ==========  ======================  =========  ========  =========  ========
+
+The finish stage changes none of them. Of the 414 bank input cells of the
+final database, 381 were put in at the tree stage and 33 by the recovery.
+In 3.0, 546 of the 764 come from the tree stage.
+
+The tree stage's repair was run again on its database with every chain
+taken out. It put 574 cells ahead of bank pins, close to the 569 of the
+stage, and 115 when it was held to the ends that miss the 6 ps margin. The
+other 459 pad ends that already meet the margin, which the repair does by
+default. The same runs on 3.0 give 776 and 628 cells.
+
+The unpad stage of the recovery takes out a chain whose ends would hold by
+6 ps without it. It counts the chain's delay from the pin that drives the
+chain, as the hold report does. That delay includes the wire to the two
+bank pins, and the driver is faster with a hold cell as its only load, so
+the need is overstated. On the final database with placement estimates,
+the 793 ends behind a chain have a median slack of -1.6 ps without their
+chains when counted that way, and 22.5 ps, with a least of 12.6 ps, when
+the chains are taken out. For that reason the unpad stage kept 381 single
+cells at the bank inputs, although only 57 of their 760 ends were under
+the margin at the tree stage.
+
+The hold cells of the final database by class, by the hold report with
+the sign-off parasitics, are listed below beside the cells of 3.0, 2.0 and
+1.2 (Sections 17.6, 16.4 and 15.2).
+
+.. table::
+
+   ====================  =====  =====  ===========  =====  =====  =====
+   Class                 Cells  Ends   Median need  3.0    2.0    1.2
+                                       (ps)         cells  cells  cells
+   ====================  =====  =====  ===========  =====  =====  =====
+   Bank inputs           414    793    -1.8         764    582    926
+   Inputs, fill          342    252    -4.6         244    448    804
+   Inputs, probe         359    339    17.6         281    412    407
+   Inputs, AXI           19     18     10.2         22     13     50
+   Inputs, scan          20     13     9.3          18     22     36
+   Inputs, sample        1      1      0.1          0      1      0
+   Inputs, resets        0      0      n/a          0      0      2
+   Internal paths        252    254    -16.8        237    97     456
+   Scan connections      9      8      -8.9         16     11     119
+   Total                 1,416                      1,582  1,586  2,800
+   ====================  =====  =====  ===========  =====  =====  =====
+
+The bank input class has 350 fewer cells than in 3.0 on 53 more ends.
+Taken out of the final database, the chains leave the bank input ends
+behind them a median slack of 22.5 ps in 4.0 and 10.9 ps in 3.0 on
+placement estimates, with 124 ends of 3.0 and none of 4.0 under the 6 ps
+margin.
+
+The slack without chains is measured on placement estimates only, since
+extracted and sign-off parasitics belong to the nets with their chains.
+On the final database with its chains, these estimates give the bank
+input pins a median slack of 43.9 ps, against 48.7 ps with the sign-off
+parasitics. The bank's hold time comes from its typical-only
+view.
+
+18.7 Spare cells
+----------------
+
+The eleven clusters stand at centres that the spare stage takes from the
+placed units: the second channel from the west in the lower tier and the
+fourth in the upper tier, and the sequencer's two clusters where they
+reach the most of its registers that the other clusters leave out. The
+spare report of the final database gives 84.2 % of the sequencer's
+registers and all of the register block's within 15 um of a cluster.
+
+.. table::
+
+   ===================  ======  ======
+   Cluster              x (um)  y (um)
+   ===================  ======  ======
+   Register block       27.9    4.0
+   Sequencer, first     18.4    27.4
+   Sequencer, second    57.0    14.2
+   Lane array, west     44.5    33.8
+   Lane array, east     109.7   33.8
+   West channel         49.2    56.2
+   East channel         108.8   84.3
+   Row filter           78.6    24.6
+   Plane accumulator    78.6    19.7
+   Normalizer           78.6    15.9
+   Output queue         137.8   12.2
+   ===================  ======  ======
+
+18.8 Power
+----------
+
+The power of the derivative's final database with the workload at
+888.9 ps is listed below by the groups of Section 15.1, beside that of
+1.2 (``make power-breakdown`` with the derivative's limits).
+
+.. table::
+
+   ===========================  =========  ========
+   Group                        1.2 (mW)   4.0 (mW)
+   ===========================  =========  ========
+   Banks, view                  35.927     36.451
+   Banks, allowance             20.000     24.000
+   Clock network                2.937      3.588
+   Register clock pins          2.672      2.602
+   Register data                2.193      2.157
+   Logic, by unit               4.783      6.116
+   Hold cells                   0.323      0.217
+   Total                        68.833     75.130
+   ===========================  =========  ========
+
+The twenty macros clock as often as the ten of 1.2, one for each access,
+so their view energy is about the same, while their leakage is twice
+that of ten (2.58 against 1.29 mW) and their allowance is 24 mW against
+20 mW. The clock network drives forty bank gates and a trunk across the
+wider die. The logic spends 6.12 mW against 4.11 mW in 3.0 (Section
+17.8). Of the difference, 1.34 mW is the lane rotator's (2.29 against
+0.95 mW), whose rotation spans the 149 um block rather than 68 um, and
+0.21 mW the banks' read select. The total is 75.13 mW against the goal
+of 77.0 mW.

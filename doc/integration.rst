@@ -724,3 +724,164 @@ a bump of the 40 um array centred on its lower-left corner. The worst hold slack
 The derivative holds 23,776 placed cells besides the banks, 1,582 of them
 hold cells and 297 spare cells, and 4.4 % of its standard cells are SLVT.
 The top must read the RVT Liberty and layouts of the kit, as for 1.3.
+
+16 Bump placement
+=================
+
+The static drop of every release is signed off with a VDD bump of the
+40 um checkerboard (16 um pads) centred on the die's lower-left corner.
+The chip may place the array elsewhere over the block, so the sign-off
+drop check was run on the final database of each release with the array
+as signed off and shifted by half its pitch in x, in y and in both. The
+drop of each rail at the four placements is listed below against the 2 %
+limit, with the origin given as the centre of a VDD bump in um from the
+die's lower-left corner.
+
+.. table::
+
+   =======  ===========  ======  ======  =======
+   Release  Origin       VDD     VSS     Verdict
+            (um)         (%)     (%)
+   =======  ===========  ======  ======  =======
+   1.2      (0, 0)       1.50    1.45    pass
+   1.2      (20, 0)      1.46    1.29    pass
+   1.2      (0, 20)      1.71    1.67    pass
+   1.2      (20, 20)     1.86    1.71    pass
+   2.0      (0, 0)       1.56    1.51    pass
+   2.0      (20, 0)      1.51    1.34    pass
+   2.0      (0, 20)      1.78    1.74    pass
+   2.0      (20, 20)     1.94    1.78    pass
+   3.0      (0, 0)       1.69    1.63    pass
+   3.0      (20, 0)      1.66    2.36    fail
+   3.0      (0, 20)      2.22    1.99    fail
+   3.0      (20, 20)     2.92    2.39    fail
+   4.0      (0, 0)       1.32    1.30    pass
+   4.0      (20, 0)      1.46    1.49    pass
+   4.0      (0, 20)      1.23    1.29    pass
+   4.0      (20, 20)     1.22    1.09    pass
+   =======  ===========  ======  ======  =======
+
+Releases 1.2 and 2.0 meet the limit at every placement. The worst is the
+shift in both directions, which leaves 0.14 points (1.2) and 0.06
+points (2.0) under the limit, against 0.50 and 0.44 points as signed off. Release 3.0 meets the limit only as signed
+off, and the chip must centre a VDD bump of the 40 um array on the
+derivative's lower-left corner. Release 4.0 meets the limit at every
+placement with 0.5 points or more to spare, so the chip may place the
+array freely over it. The runs are recorded in
+``runs/bump_placements.rst``.
+
+17 The register-file derivative
+===============================
+
+Release 4.0 is the 1.2 function (ID 0x59530102) at the clocks, budgets
+and limits of the 1.125 GHz grade, for a chip whose memory set offers the
+1R1W register file only up to 64 words. Each bank is built from two
+``fakeregfile_64x64`` macros, twenty in all, which the chip's memory
+views must provide, and the die is 158.112 x 100.44 um (15,881 um2). The
+ports are those of 1.2, which the sign-off run checks against the 1.2
+DEF, and the pins keep their sides. Every figure of this section is from
+the working run of the design files of commit bd449fa and its sign-off
+run (run signoff-4.0-working).
+
+17.1 Slot and pins
+------------------
+
+The pins by edge are listed below. The fill pins hold the first 128 data
+bits, then the handshake, plane, row and word, then the other 128 data
+bits, so that the handshake stands in the middle of the north edge. The
+other edges keep the order of Section 3.1.
+
+.. table::
+
+   =======  ===================================  ======  =====  ===================  ========
+   Edge     Ports                                Pins    Layer  Centres              Pitch
+   =======  ===================================  ======  =====  ===================  ========
+   West     ``probe_*``                          151     M4     y 3.180 to 39.180    0.24 um
+   North    ``fill_*``                           270     M5     x 7.980 to 150.012   0.528 um
+   East     ``sample_*``                         48      M4     y 2.940 to 25.500    0.48 um
+   South    ``clk``, ``aclk``                    2       M7     x 3.216, 5.200       1.984 um
+   South    resets, AXI4-Lite and scan           133     M5     x 11.436 to 30.444   0.144 um
+   =======  ===================================  ======  =====  ===================  ========
+
+The probe and sample pins stand under the macro tiers, at the south end
+of the west and east edges, so the address unit and the shader return
+path must bring their wires to those spans. The supply pins are the M9
+straps over the whole die, as in Section 4.
+
+17.2 Views
+----------
+
+The derivative's views are written by ``make rf64-views`` into
+``build/rf64_4_0/views`` and the ones that the top reads are committed
+under ``views/rf64``. The read-back of Section 2.3 passes on them with
+these results (macro top, and the functional constraints on the block's
+netlist).
+
+.. table::
+
+   ======  ============  ============  ==============  ==============
+   Corner  Top setup     Top hold      Netlist setup   Netlist hold
+           (ps)          (ps)          (ps)            (ps)
+   ======  ============  ============  ==============  ==============
+   SS      +56.4         +75.7         +15.0           +38.3
+   TT      +84.0         +45.9         +55.7           +21.8
+   FF      +99.8         +31.6         +76.8           +13.3
+   ======  ============  ============  ==============  ==============
+
+The mean insertion delays of the timing views are listed below beside
+those of 3.0. A top that takes the derivative must set its spine advance
+from these.
+
+.. table::
+
+   =====  ======  ===========  ===========  ===============
+   Clock  Corner  3.0 (ps)     4.0 (ps)     4.0 range (ps)
+   =====  ======  ===========  ===========  ===============
+   clk    SS      236.9        239.3        226.5 to 251.7
+   aclk   SS      236.7        240.9        234.9 to 250.0
+   clk    TT      186.6        187.9        176.9 to 197.9
+   aclk   TT      181.9        185.0        179.5 to 192.7
+   clk    FF      160.0        160.8        150.5 to 169.5
+   aclk   FF      152.5        155.1        149.7 to 161.8
+   =====  ======  ===========  ===========  ===============
+
+17.3 Port slack
+---------------
+
+The slack below is the block's own at its ports from the final database
+and the sign-off parasitics (``make port-report``), setup at SS and hold
+at FF, with the budgets of Section 5.
+
+.. table::
+
+   ================================  =======  ==========  =========
+   Ports                             Clock    Setup (ps)  Hold (ps)
+   ================================  =======  ==========  =========
+   ``probe_*`` inputs                clk      +27.9       +22.9
+   ``probe_ready``                   clk      +32.6       +51.8
+   ``fill_*`` inputs                 clk      +26.1       +18.8
+   ``fill_ready``                    clk      +14.0       +38.2
+   ``sample_ready``                  clk      +23.6       +34.0
+   ``sample_*`` outputs              clk      +27.5       +52.3
+   ``rst_n``                         clk      +14.0       +30.8
+   ``scan_in``                       clk      +225.5      +39.9
+   ``scan_out``                      clk      +86.2       +55.1
+   ``axi_*`` inputs                  aclk     +297.2      +12.7
+   ``axi_*`` outputs                 aclk     +19.1       +12.7
+   ``aresetn``                       aclk     +19.1       +12.7
+   ================================  =======  ==========  =========
+
+17.4 Power, drop and cells
+--------------------------
+
+The workload at 888.9 ps gives 75.13 mW at TT, of which 60.45 mW are the
+twenty macros (estimate: their view's energy and leakage, and 1.2 mW each
+from the limits), against 68.83 mW for 1.2. The static drop is 1.32 % on
+VDD and 1.30 % on VSS as signed off, and at most 1.49 % at the other
+three placements of the bump array (Section 16). The worst hold slack at
+FF is 9.7 ps, so 3 to 6 ps remain when the chip is timed flat.
+
+The derivative holds 24,703 placed cells besides the macros, 1,416 of
+them hold cells and 297 spare cells, and 5.7 % of its standard cells are
+SLVT. The top must read the RVT Liberty and layouts of the kit, as for
+1.3.

@@ -665,10 +665,11 @@ one channel, half 0 on its west side, with banks 0 to 4 in the upper tier
 and banks 5 to 9 in the lower one, so each channel holds one bank's
 address, enable and write registers and its read select. The word
 rotation and lane registers form the bit-sliced array under the lower
-tier, 40 columns across the block, and the row filter, plane accumulator,
-normalizer and output queue follow it south as bands across the block's
-width. The probe queue, sequencer and register block lie in the rows
-under the bands and at the west end of the array.
+tier, 40 columns across the block, and the row filter, plane accumulator
+and normalizer follow it south as bands across the block's width. The
+output queue takes a block at the east end under the normalizer's band,
+beside the sample pins. The probe queue, sequencer and register block lie
+in the rows under the bands and at the west end of the array.
 
 Two arrangements of the same places were laid out through global route and
 the tree with the same settings: the halves of a bank stacked in one
@@ -691,8 +692,12 @@ select needs no stage of its own.
 
 Every port keeps the edge of Section 7. The tiers reach across all but
 2.4 um of the core at each side, so the probe and sample pins stand under
-the tiers, where the rows beside them hold their logic. The table below
-lists the pins by edge.
+the tiers, where the rows beside them hold their logic. The fill pins
+hold the first 128 data bits, then ``fill_valid``, ``fill_ready``,
+``fill_plane``, ``fill_row`` and ``fill_word``, then the other 128 data
+bits, so that the handshake stands over the middle channel, near the fill
+register. The other edges keep the port order of Section 7, lowest bit
+first. The table below lists the pins by edge.
 
 .. table::
 

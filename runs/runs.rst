@@ -99,6 +99,24 @@ folder.
    release-3.0            289d717   sign-off    +19.6   0          +11.7     0         0      6,483       ``release_3_0.rst``
    ci-3.0                 f22d15a   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_0.rst``
    ci-3.0-records         84a9e12   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_0.rst``
+   ir-estimate-3.0        630d620   placement   n/a     n/a        n/a       n/a       n/a    n/a         ``ir_estimate.rst``
+   ir-estimate-faults     630d620   own check   n/a     n/a        n/a       n/a       n/a    n/a         ``ir_estimate.rst``
+   bump-placements-1.2    a5edef2   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   bump-placements-2.0    a5edef2   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   bump-placements-3.0    a5edef2   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   bump-table-fault       a5edef2   own check   n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   rf64-place-trial       (none)    placement   +52.5   0          +14.1     0         n/a    n/a         ``rf64_floorplan.rst``
+   rf64-compare-first     (none)    tree        +16.4   0          +4.4      0         n/a    n/a         ``rf64_floorplan.rst``
+   grid-trial             (none)    placement   n/a     n/a        n/a       n/a       n/a    n/a         ``rf64_floorplan.rst``
+   rf64-full-first        (none)    route       n/a     n/a        n/a       0         10     n/a         ``rf64_floorplan.rst``
+   rf64-full-second       (none)    finish      n/a     n/a        n/a       0         0      n/a         ``rf64_floorplan.rst``
+   signoff-4.0-first      (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``rf64_floorplan.rst``
+   rf64-full-third        (none)    finish      n/a     n/a        n/a       0         0      n/a         ``rf64_floorplan.rst``
+   rf64-compare-second    bd449fa   tree        +17.9   0          +6.9      0         n/a    n/a         ``rf64_floorplan.rst``
+   signoff-4.0-working    bd449fa   sign-off    +14.8   0          +9.7      0         0      8,490       ``rf64_floorplan.rst``
+   mutants-4.0            (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``mutants.rst``
+   bump-placements-4.0    bd449fa   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   ci-4.0-first           64d7cd3   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``rf64_floorplan.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -199,3 +217,22 @@ on 1.0 to 1.2, 2.0 and 3.0, with 1.3 open on its two listed goals
 commit, green in 5 minutes 17 seconds. The ci-3.0-records run
 was the same on the commit that added the CI row, green in 5 minutes 24
 seconds.
+The ir-estimate-3.0 run was the own drop analysis with workload power on
+the placed databases of the three tall arrangements, set against the
+sign-off drop of each, and ir-estimate-faults the same analysis given bad
+inputs, each of which stopped it (``ir_estimate.rst``). The
+bump-placements runs were the sign-off ``ir`` check alone on the final
+databases of 1.2, 2.0, 3.0 and 4.0 at four placements of the bump array
+each (``make bump-placements``), and bump-table-fault the table step on
+reports with the ``ir`` section removed and one missing, which failed.
+The 4.0 runs are described in ``rf64_floorplan.rst``. The comparison
+rows give the facing arrangement, and the record lists both; their slack
+is the clock tree stage's after its repair. The rf64-full-first run
+stopped in detailed routing on 10 M4 spacing markers between the tiers,
+and the signoff-4.0-first run was stopped when a report target rebuilt
+the layout under it. The signoff-4.0-working run was the whole 4.0
+sign-off of the working copy, built from the design files of bd449fa; it
+failed only ``record``, which needs the release run's row. The mutants-4.0
+run was the mutant and coverage checks of the 4.0 configuration alone.
+The ci-4.0-first run was ``.ci/run`` with an empty home folder on a clean
+clone, green in 8 minutes 5 seconds.
