@@ -11,9 +11,11 @@ YUV Sampler Releases
 
 The ``yuv_sampler`` block is the footprint-assembly texture sampler of one
 texture unit, hardened as one flat ASAP7 block with ten SRAM banks. It is
-routed, streamed to GDS and handed off in three product lines. The
+routed, streamed to GDS and handed off in four product lines. The
 1.125 GHz line holds releases 1.0 to 1.3, release 2.0 is the 1.2 GHz
-grade, and release 3.0 is the tall derivative.
+grade, release 3.0 is the tall derivative, and release 4.0 is the
+register-file derivative, whose banks are each built from two 64-word
+macros.
 
 The repository holds the frozen design of release 1.0 and, under
 ``eco/``, the changes of releases 1.1, 1.2 and 1.3. Release 1.1 adds an
@@ -25,8 +27,11 @@ threshold voltage moves, with the function unchanged. Release 2.0 is the
 1.2 RTL laid out anew at 833.3 ps from synthesis on, in the outline, pins
 and bank placement of 1.2 (``grade/1200``). Release 3.0 is the 1.2 RTL at
 888.9 ps laid out anew in a tall outline of 1:1.6 with its own floorplan,
-pins, feed points, spare centres and tree (``tall/``). ``make signoff``
-builds and signs off all six.
+pins, feed points, spare centres and tree (``tall/``). Release 4.0 is the
+1.2 RTL with the bank wrapper of ``rf64/`` at 888.9 ps, laid out anew in
+a core of 153.792 x 96.12 um with twenty macros and its own floorplan,
+pins, grid, feed points, spare centres and tree. ``make signoff`` builds
+and signs off all seven.
 
 2 Releases
 ==========
@@ -42,7 +47,8 @@ From release 1.2 on, one checkout builds every release. Release 1.0 is
 built from the frozen sources, 1.1 and 1.2 from their patches under
 ``eco/`` on copies of them, and 1.3 by its stages alone, each on the
 database of the release before it. Releases 2.0 and 3.0 are built from
-the 1.2 copy by layouts of their own (``grade/1200``, ``tall/``).
+the 1.2 copy by layouts of their own (``grade/1200``, ``tall/``), and 4.0
+from a copy of it with its own bank (``rf64/``).
 
 The releases are listed below.
 
@@ -73,6 +79,11 @@ The releases are listed below.
                                                                       laid out anew in a core of 82.944 x 132.84 um,
                                                                       with 67.95 mW, 3,673.9 um2, 1,582 hold cells
                                                                       and 4.4 % SLVT
+   4.0      1b9eeaf        (this record)  ``runs/release_4_0.rst``    the register-file derivative, the 1.2 RTL
+                                                                      with each bank of two 64-word macros, laid
+                                                                      out anew at 888.9 ps in a core of 153.792 x
+                                                                      96.12 um, with 75.13 mW, 3,808.9 um2, 1,416
+                                                                      hold cells and 5.7 % SLVT
    =======  =============  =============  ==========================  ===============================================
 
 3 Build
@@ -117,6 +128,15 @@ with the floorplan, pins and spare stages of ``tall/`` in their place, and
 the 1.3 stages with the grade's recovery stage run on its routed database
 (YUV Sampler Floorplan, Section 17).
 
+``make rf64-4.0`` builds the register-file derivative under
+``build/rf64_4_0``. A copy of the 1.2 sources with the bank wrapper of
+``rf64/`` is synthesized with the 64-word macro, the stages of 1.0 lay it
+out with the floorplan, pins, power grid and spare stages of ``rf64/`` in
+their place, and the 1.3 stages with the grade's recovery stage run on its
+routed database (YUV Sampler Floorplan, Section 18). ``make
+rf64-sources-check`` holds every other source file to that of 1.2, byte
+for byte.
+
 3.2 Test command
 ----------------
 
@@ -124,7 +144,7 @@ The test command ``make ci`` makes the patched copies of the sources of
 1.1 and 1.2 and runs the following steps:
 
 - the reference model's self-check on the frozen sources and on each copy
-- the testbench on each of the six configurations (sign-off ``lock``,
+- the testbench on each of the seven configurations (sign-off ``lock``,
   ``design`` and ``bench``)
 - mutants and coverage on 1.3, whose RTL is that of 1.2, which 2.0 also
   takes unchanged
@@ -141,6 +161,10 @@ The test command ``make ci`` makes the patched copies of the sources of
 - the placement of the tall derivative, its early sign-off run and the
   same own checks, the floorplan check with the derivative's settings
   (``make tall-early``)
+- the check of the register-file derivative's sources against those of
+  1.2 (``make rf64-sources-check``), its bank testbench (``make
+  bank-bench``), and its synthesis, placement, early sign-off run and own
+  checks (``make rf64-early``)
 
 CI calls it from ``.ci/run``, which installs what it uses.
 
@@ -195,6 +219,16 @@ The make targets are listed below. Build results go to ``build/``.
                                    with their table
    ``make tall-ir``                the project's own drop analysis of the derivative's placement
    ``make tall-classes``           the derivative's endpoints by class
+   ``make rf64-4.0``               the register-file derivative under ``build/rf64_4_0``
+   ``make rf64-views``             its hand-off views
+   ``make rf64-views-check``       their read-back
+   ``make rf64-compare``           its two macro arrangements through the tree, with read paths,
+                                   drop estimates and their table
+   ``make rf64-sources-check``     its sources against those of 1.2
+   ``make bank-bench``             the 4.0 bank against the 1.2 bank on every cycle
+   ``make bump-placements``        the sign-off drop at four placements of the bump array, with
+                                   ``BUMP_CONFIG`` and ``BUMP_DEF``
+   ``make hold-trace``             the bank input hold of a stage database
    ``make signoff``                every result rebuilt from the committed files, the sign-off
                                    command run on each release's configuration, and the own checks
    ==============================  ==================================================================
@@ -210,9 +244,10 @@ release bars allow no open item.
 The configuration of each release is listed below. Every configuration
 shares ``signoff/yuv_sampler.common.toml``, takes the modes and budgets of
 its grade from the grade file, and includes the locked limits of its
-grade unchanged. The outline goals of the 1.6:1 slot stand in
-``signoff/yuv_sampler.outline_wide.toml`` for 1.0 to 2.0, and 3.0 holds
-its own.
+grade unchanged, 4.0 those of the 64-word derivative
+(``signoff/yuv_sampler_rf64.limits.toml``). The outline goals of the
+1.6:1 slot stand in ``signoff/yuv_sampler.outline_wide.toml`` for 1.0 to
+2.0, and 3.0 and 4.0 hold their own.
 
 .. table::
 
@@ -225,6 +260,7 @@ its own.
    1.3      ``signoff/yuv_sampler_1_3.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    2.0      ``signoff/yuv_sampler_2_0.toml``    ``signoff/yuv_sampler.grade_1200.toml``
    3.0      ``signoff/yuv_sampler_3_0.toml``    ``signoff/yuv_sampler.grade_1125.toml``
+   4.0      ``signoff/yuv_sampler_4_0.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    =======  ==================================  ========================================
 
 5 Targets
@@ -362,8 +398,47 @@ database of the 3.0 release run (clean clone of commit 289d717,
    Scan shift, four-state reset     pass                pass                    ``make scan-shift``, ``make xprop``
    ===============================  ==================  ======================  ==================================
 
-In every line the drop and the power rest on the SRAM's typical-only view
-and on 2.0 mW per bank, so they are estimates.
+5.4 The register-file derivative
+--------------------------------
+
+The targets of the register-file derivative are listed below, from the
+final database of the 4.0 release run (clean clone of commit 1b9eeaf,
+``runs/release_4_0.rst``) and the drop runs at the shifted bump
+placements (bump-placements-4.0).
+
+.. table::
+
+   ===============================  ==================  ======================  ==================================
+   Figure                           Target              4.0                     Source
+   ===============================  ==================  ======================  ==================================
+   Setup slack, SS, both modes      0 or more at 888.9  +14.8 ps                sign-off ``slack``
+                                    and 1777.8 ps
+   Hold slack, FF                   6 ps at least       +9.7 ps                 sign-off goal ``hold_slack_ns``
+   Core skew, insertion delay       80 ps, 350 ps at    25.2 ps, 259.1 ps (SS)  ``make clock-report``
+                                    most
+   SLVT share                       28 % at most        5.7 % of cells          ``checks/vt_share.py``
+   Static IR drop                   2 % per rail, also  1.32 % as configured,   sign-off ``ir``, ``make
+                                    with the bumps      1.49 % at worst         bump-placements``
+                                    shifted by 20 um
+   Slice placement                  95 % within 2 um    100 % (320 of 320)      ``checks/slice_placement.py``
+   Outline                          1.6:1 within 1 %,   1.600, 52.2 %,          floorplan check with the
+                                    52 % within one     15,881 um2              derivative's settings, sign-off
+                                    point, 15,000 to                            goals
+                                    16,900 um2
+   Pins, interface                  sides as 1.2,       every pin on its edge,  floorplan check, sign-off
+                                    ports of 1.2        ports equal             ``frozen``
+   Power (TT, workload, 888.9 ps)   77.0 mW at most     75.13 mW (estimate)     sign-off goal ``power_mw``
+   Cell area                        3,950 um2 at most   3,808.9 um2             sign-off goal ``cell_area_um2``
+   Hold cells                       2,000 at most       1,416                   ``make hold-report``
+   Bench                            interval 6,         6, 19, 258              sign-off ``bench`` and goals
+                                    latency 19, ID
+                                    revision 258
+   Scan shift, four-state reset     pass                pass                    ``make scan-shift``, ``make xprop``
+   ===============================  ==================  ======================  ==================================
+
+In every line the drop and the power rest on the memories' typical-only
+views and on the allowances of the limits (2.0 mW for each 128-word bank,
+1.2 mW for each 64-word macro), so they are estimates.
 
 6 Status
 ========

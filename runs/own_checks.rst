@@ -112,6 +112,22 @@ The damage and what each check printed are listed below.
                                 minimum delay of ``axi_wdata[7]`` deleted, and   from func.sdc: axi_wdata[7] (input min)``;
                                 one with a reference pin renamed to ``/CK``      ``1 reference pins of func.sdc missing from
                                                                                  yuv_sampler.v``, exit 1 each
+   bank testbench               the half select taken from the write address     ``bank bench: MISMATCH cycle 133``, ``GATING cycle
+                                (the planted patch), a macro read enable not     132`` and ``GATING cycle 1``, and 10,012 mismatches
+                                limited to its half, a clock gate held open,     from cycle 1,224, exit 1 each
+                                and bit 50 of half 1's write data cleared, each
+                                in a copy of the 4.0 bank
+   derivative sources           a comment line added to ``rtl/normalizer.sv``    ``rtl/normalizer.sv differs from 1.2``, ``DERIVATIVE
+                                of the derivative's copy                         SOURCES FAIL``, exit 1
+   pin distances                the 4.0 final DEF with ``probe_chroma_y[0]``     ``PORT DISTANCES FAIL: 1 pins over 30 um``, exit 1
+                                left out of the explained pins
+   power breakdown              the 4.0 run read with 2.0 mW of allowance for    ``the groups miss the sign-off figure by +21.30 %``,
+                                each 64-word macro                               exit 1
+   drop estimate                a missing power table, the 64-word limits with   stopped before the solver each time, make exit 2
+                                a 128-word layout, no bench and no rates, rates  (``runs/ir_estimate.rst``)
+                                without ``wclk``, and the wrong macro view
+   bump placement table         one report with its ``ir`` section removed and   ``no ir check`` and ``No such file``, exit 1
+                                one deleted                                      (``runs/bump_placements.rst``)
    ===========================  ===============================================  ====================================================
 
 The same checks pass on the undamaged inputs. In the first outline the

@@ -117,6 +117,7 @@ folder.
    mutants-4.0            (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``mutants.rst``
    bump-placements-4.0    bd449fa   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
    ci-4.0-first           64d7cd3   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``rf64_floorplan.rst``
+   ci-4.0                 1b9eeaf   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -235,4 +236,5 @@ sign-off of the working copy, built from the design files of bd449fa; it
 failed only ``record``, which needs the release run's row. The mutants-4.0
 run was the mutant and coverage checks of the 4.0 configuration alone.
 The ci-4.0-first run was ``.ci/run`` with an empty home folder on a clean
-clone, green in 8 minutes 5 seconds.
+clone, green in 8 minutes 5 seconds, and ci-4.0 the same on the 4.0
+design commit, green in 7 minutes 57 seconds beside the release run.
