@@ -384,7 +384,8 @@ data flow, the read path, the tree to forty bank clock gates, grid and
 drop at four bump placements, and the spare centres) was reviewed once
 before its arrangements were compared. One placement of the stacked
 arrangement had run before, to try the stage scripts, and none of its
-figures was used. Findings R66 to R70 came from the runs that followed.
+figures was used. Findings R66 to R70 came from the runs that followed,
+and R71 to R74 from reading release 3.0 again.
 
 .. table::
 
@@ -441,6 +442,22 @@ figures was used. Findings R66 to R70 came from the runs that followed.
          about 460 bank input ends that already meet the 6 ps                 and the tree stage's repair stays that of the other   document, Section 18.6)
          margin, and the recovery keeps most of them, since its               releases
          need counts the chain's own wire
+   R71   From reading 3.0: the own drop estimate charged each bank  high      The estimate charges each macro its view's clock      ``runs/ir_estimate.rst``, derivative comparison
+         2 mW, where sign-off charges about 5.6 mW, and passed the            energy at the workload's edge rate, its leakage and   (Section 18.1 of the floorplan document)
+         east arrangement whose corner bank then read 2.21 % at               its allowance from the limits. On the 3.0 placements
+         sign-off                                                             it reads east 2.24 % against 2.21 % on VDD, and
+                                                                              within 0.2 points everywhere but centred VSS (+0.21)
+   R72   From reading 3.0: its drop meets the limit only with a     medium    Sign-off drop runs at four placements of the array    ``runs/bump_placements.rst``, integration notes,
+         VDD bump on the die's lower-left corner, and the top was             on 1.2, 2.0, 3.0 and 4.0, given in the integration    Section 16
+         not told what each line asks of the bump plan                        notes. 4.0 is held to all four
+   R73   From reading 3.0: the causes of its hold cell shifts by    medium    The bank input class of 4.0 is traced stage by        Hold trace, floorplan document, Section 18.6
+         class (182 more at the bank inputs and 140 more on                   stage: the bank clock lead takes the need out before
+         internal paths than 2.0) were not traced                             cells are added, and the tree stage's repair pads
+                                                                              ends that meet the margin (R70)
+   R74   From reading 3.0: 14 of its 48 sample port cells stood     medium    A check gives the distance from each pin to its       Pin distance check in the final checks, floorplan
+         over 30 um from their pins, found by hand and reported in            first or last cell by port group and fails on a pin   document, Section 18.5
+         no check                                                             over 30 um that the floorplan document does not
+                                                                              explain (R67)
    ====  =========================================================  ========  ====================================================  =================================================
 
 2 Notes

@@ -1465,7 +1465,8 @@ The power of the derivative's final database with the workload at
    ===========================  =========  ========
    Group                        1.2 (mW)   4.0 (mW)
    ===========================  =========  ========
-   Banks, view                  35.927     36.451
+   Banks, view energy           34.638     33.873
+   Banks, leakage               1.289      2.578
    Banks, allowance             20.000     24.000
    Clock network                2.937      3.588
    Register clock pins          2.672      2.602
@@ -1475,10 +1476,11 @@ The power of the derivative's final database with the workload at
    Total                        68.833     75.130
    ===========================  =========  ========
 
-The twenty macros clock as often as the ten of 1.2, one for each access,
-so their view energy is about the same, while their leakage is twice
-that of ten (2.58 against 1.29 mW) and their allowance is 24 mW against
-20 mW. The clock network drives forty bank gates and a trunk across the
+The banks' view energy is their clock pins' and output nets' at the
+workload, and their leakage is that of the view, 128.9 uW a macro of
+either size. The twenty macros clock as often as the ten of 1.2, one for
+each access, so their view energy is about the same, while their leakage
+is twice that of ten and their allowance is 24 mW against 20 mW. The clock network drives forty bank gates and a trunk across the
 wider die. The logic spends 6.12 mW against 4.11 mW in 3.0 (Section
 17.8). Of the difference, 1.34 mW is the lane rotator's (2.29 against
 0.95 mW), whose rotation spans the 149 um block rather than 68 um, and
