@@ -142,11 +142,11 @@ level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 	  SCAN_CHAINS=$(abspath $(CHECK_DIR)/scan_chains.txt)
 	$(MAKE) -C $(CHECK_TREE) xprop
 
-# The final DEFs of 1.0 to 1.3, 2.0 and 3.0 built here against those of
-# their release runs (design commits ef225e4, dfdad89, 782915c, c900320,
-# 7c81aa8 and 289d717)
+# The final DEFs of 1.0 to 1.3, 2.0, 3.0 and 4.0 built here against those
+# of their release runs (design commits ef225e4, dfdad89, 782915c, c900320,
+# 7c81aa8, 289d717 and 1b9eeaf)
 release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def $(ECO_1_2_DIR)/final.def $(ECO_1_3_DIR)/final.def \
-		$(GRADE_DIR)/final.def $(TALL_DIR)/final.def
+		$(GRADE_DIR)/final.def $(TALL_DIR)/final.def $(RF64_DIR)/final.def
 	sha256sum -c checks/release_defs.sha256
 
 # The layout deck's windows of the 1.2 sign-off draws that hold the cells

@@ -402,8 +402,8 @@ database of the 3.0 release run (clean clone of commit 289d717,
 --------------------------------
 
 The targets of the register-file derivative are listed below, from the
-final database of the 4.0 release run (clean clone of commit 1b9eeaf,
-``runs/release_4_0.rst``) and the drop runs at the shifted bump
+final database of the 4.0 release run (clean clone of main, design
+commit 1b9eeaf, ``runs/release_4_0.rst``) and the drop runs at the shifted bump
 placements (bump-placements-4.0).
 
 .. table::
@@ -450,8 +450,17 @@ The specification, the reference model and the RTL at 32 lanes (frozen
 with the RTL of commit 8154577) are closed. So are the testbench with its
 mutant and coverage bars, the constraints, the floorplan at the 52 %
 outline, the hold repair by cause, the layout to GDS, the hand-off views
-and their read-back, releases 1.0, 1.1 and 1.2, release 2.0 and release
-3.0.
+and their read-back, releases 1.0, 1.1 and 1.2, release 2.0, release 3.0
+and release 4.0.
+
+In the 4.0 release run (clean clone of main, design commit 1b9eeaf,
+``runs/release_4_0.rst``) the configurations of 1.0, 1.1, 1.2, 2.0, 3.0
+and 4.0 gave SIGNOFF PASS and ``--release`` PASS, with ``lock``,
+``frozen``, ``faults``, ``goals`` and ``record`` passing, and ``rebuilt``
+on 2.0, 3.0 and 4.0. The final DEFs of 1.0 to 1.3, 2.0 and 3.0 equal those
+of their release runs byte for byte (``make release-defs``), the 4.0 DEF
+equals that of the working run, and every own check of the seven releases
+passed.
 
 In the 3.0 release run (clean clone of commit 289d717) the configurations
 of 1.0, 1.1, 1.2, 2.0 and 3.0 gave SIGNOFF PASS and ``--release`` PASS,
@@ -480,16 +489,20 @@ Section 5). The 2.0 release run gave the same 1.3 figures, from a final
 DEF equal to that of the 1.3 release run.
 
 Release 3.0, the tall derivative, is signed off in its release run (clean
-clone of commit 289d717, ``runs/release_3_0.rst``).
+clone of commit 289d717, ``runs/release_3_0.rst``). Release 4.0, the
+register-file derivative, is signed off in its release run, which gave
+the same 1.3 figures.
 
 6.3 Not proved
 --------------
 
-In the 3.0 release run, as in the 2.0 release run, the sign-off ``rtl``
-check of 1.0 to 1.3 rests 486 or 487 of its 14,567 compare points (the
-normalizer's partial quotients) on 20,000 random cycles, not on a proof.
-That of 2.0 rests 357 points (the normalizer's products) and that of 3.0
-rests 199 points (the row filter's ``last_even_q``) in the same way. The equivalence tool, tried
+In the 4.0 release run, as in the 3.0 and 2.0 release runs, the sign-off
+``rtl`` check of 1.0 to 1.3 rests 486 or 487 of its 14,567 compare points
+(the normalizer's partial quotients) on 20,000 random cycles, not on a
+proof. That of 2.0 rests 357 points (the normalizer's products), that of
+3.0 rests 199 points (the row filter's ``last_even_q``) and that of 4.0
+rests 485 of its 16,037 points (the normalizer's partial quotients) in
+the same way. The equivalence tool, tried
 on the 1.2 final netlist against the 1.2 RTL, ended inconclusive after its
 hour and is listed as a miss.
 

@@ -118,6 +118,8 @@ folder.
    bump-placements-4.0    bd449fa   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
    ci-4.0-first           64d7cd3   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``rf64_floorplan.rst``
    ci-4.0                 1b9eeaf   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
+   release-4.0-cut        1b9eeaf   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
+   release-4.0            1b9eeaf   sign-off    +14.8   0          +9.7      0         0      8,490       ``release_4_0.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -237,4 +239,10 @@ failed only ``record``, which needs the release run's row. The mutants-4.0
 run was the mutant and coverage checks of the 4.0 configuration alone.
 The ci-4.0-first run was ``.ci/run`` with an empty home folder on a clean
 clone, green in 8 minutes 5 seconds, and ci-4.0 the same on the 4.0
-design commit, green in 7 minutes 57 seconds beside the release run.
+design commit, green in 7 minutes 57 seconds beside the release run. The
+release-4.0-cut run was a first release run on a clean clone of the
+design commit, ended by a restart of the machine after SIGNOFF PASS on
+1.0 to 1.2 and ``--release`` PASS on 1.0; its build was lost. The
+release-4.0 run built all seven releases anew from a clean clone and gave
+SIGNOFF PASS and ``--release`` PASS on 1.0 to 1.2, 2.0, 3.0 and 4.0, with
+1.3 open on its two listed goals (``release_4_0.rst``).

@@ -96,3 +96,20 @@ yuv_sampler-3.0,setup_slack_ns,0.019636
 yuv_sampler-3.0,synth_cells,19665
 yuv_sampler-3.0,timed_endpoints,19296
 yuv_sampler-3.0,wire_length_um,190871
+yuv_sampler-4.0,bench_id_revision,258
+yuv_sampler-4.0,bench_probe_interval_cycles,6
+yuv_sampler-4.0,bench_probe_latency_cycles,19
+yuv_sampler-4.0,bench_status_fill_idle_edges,3
+yuv_sampler-4.0,bench_status_idle_edges,2
+yuv_sampler-4.0,cell_area_um2,3808.89
+yuv_sampler-4.0,core_area_um2,14782.5
+yuv_sampler-4.0,die_area_um2,15880.8
+yuv_sampler-4.0,excepted_endpoints,0
+yuv_sampler-4.0,exceptions,2
+yuv_sampler-4.0,hold_slack_ns,0.009685
+yuv_sampler-4.0,period_ns,0.8889
+yuv_sampler-4.0,power_mw,75.1303
+yuv_sampler-4.0,setup_slack_ns,0.014769
+yuv_sampler-4.0,synth_cells,20041
+yuv_sampler-4.0,timed_endpoints,20896
+yuv_sampler-4.0,wire_length_um,255166
