@@ -79,7 +79,7 @@ The releases are listed below.
                                                                       laid out anew in a core of 82.944 x 132.84 um,
                                                                       with 67.95 mW, 3,673.9 um2, 1,582 hold cells
                                                                       and 4.4 % SLVT
-   4.0      1b9eeaf        (this record)  ``runs/release_4_0.rst``    the register-file derivative, the 1.2 RTL
+   4.0      1b9eeaf        d1612f8        ``runs/release_4_0.rst``    the register-file derivative, the 1.2 RTL
                                                                       with each bank of two 64-word macros, laid
                                                                       out anew at 888.9 ps in a core of 153.792 x
                                                                       96.12 um, with 75.13 mW, 3,808.9 um2, 1,416
