@@ -265,4 +265,8 @@ pins and the M9 supply pins in black.
 minutes 5 seconds and on a clean clone of the design commit 1b9eeaf (run
 ci-4.0) in 7 minutes 57 seconds, each with the derivative's placement,
 early sign-off run and own checks on its placed DEF, the check of the
-unchanged sources and the bank bench.
+unchanged sources and the bank bench. It passed again on a clean clone of
+1385918 (the records of this run and the record commit in the releases
+document, run ci-4.0-records) in 15 minutes 46 seconds, with the machine
+otherwise idle; the locked bench of the seven configurations took 80 to
+99 seconds each of that, one after the other.
