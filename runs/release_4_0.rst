@@ -269,4 +269,6 @@ unchanged sources and the bank bench. It passed again on a clean clone of
 1385918 (the records of this run and the record commit in the releases
 document, run ci-4.0-records) in 15 minutes 46 seconds, with the machine
 otherwise idle; the locked bench of the seven configurations took 80 to
-99 seconds each of that, one after the other.
+99 seconds each of that, one after the other. On a clean clone of 7573c76,
+which adds the CI rows, it passed in 14 minutes 18 seconds (run
+ci-4.0-final).
