@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bump_placements.py    Sign-off drop at four placements of the bump array
+# bump_placements.py    Sign-off drop at placements of the bump array
 # ============================================================================
+
+# Two sets of placements: the configured one with shifts of half the pitch
+# in x, in y and in both (four), or with --lattice STEP every shift on a
+# STEP um lattice over the period of one rail's pads, which is twice the
+# pitch in x and the pitch in y (32 at 40 um pitch and 10 um steps).
 
 import argparse
 import difflib
@@ -17,7 +22,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bump_sources  # noqa: E402
 
-PLACEMENTS = ("configured", "shift_x", "shift_y", "shift_xy")
 MANIFEST = "placements.json"
 DROP = re.compile(r"^(?P<pct>[\d.]+) % \(at most (?P<limit>[\d.]+)\), (?P<mv>[\d.]+) mV at (?P<where>.+)$")
 FED = re.compile(r"(\w+) at the (\d+) points of power\.sources")
@@ -96,6 +100,21 @@ def whole_pads(die, origin, pitch, half_pad, first):
     return counts
 
 
+def lattice(options, step):
+    """Shifts of the array on a lattice of STEP um over one rail's period,
+    the configured placement first, named by their shift from it."""
+    columns, rows = 2 * options.pitch / step, options.pitch / step
+    if abs(columns - round(columns)) > 1e-9 or abs(rows - round(rows)) > 1e-9 or step <= 0:
+        fail(f"a step of {step:g} um does not divide the period of {2 * options.pitch:g} by {options.pitch:g} um")
+    origins = {}
+    for column in range(round(columns)):
+        for row in range(round(rows)):
+            shift_x, shift_y = column * step, row * step
+            label = "configured" if (column, row) == (0, 0) else f"x{shift_x:02.0f}_y{shift_y:02.0f}"
+            origins[label] = (options.origin[0] + shift_x, options.origin[1] + shift_y)
+    return origins
+
+
 # ----------------------------------------------------------------------------
 # Write mode
 # ----------------------------------------------------------------------------
@@ -115,16 +134,18 @@ def write(args):
 
     # Placements
     origin_x, origin_y = options.origin
-    origins = {
-        "configured": (origin_x, origin_y),
-        "shift_x":    (origin_x + shift, origin_y),
-        "shift_y":    (origin_x, origin_y + shift),
-        "shift_xy":   (origin_x + shift, origin_y + shift),
-    }
+    if args.lattice:
+        origins = lattice(options, args.lattice)
+    else:
+        origins = {
+            "configured": (origin_x, origin_y),
+            "shift_x":    (origin_x + shift, origin_y),
+            "shift_y":    (origin_x, origin_y + shift),
+            "shift_xy":   (origin_x + shift, origin_y + shift),
+        }
 
     entries = []
-    for label in PLACEMENTS:
-        origin = origins[label]
+    for label, origin in origins.items():
         power = out / f"{label}.power.toml"
         command = ["python3", "flow/bump_sources.py", "--def", args.def_file, "--out", str(power),
                    "--pitch", f"{options.pitch:g}", "--pad", f"{options.pad:g}",
@@ -166,6 +187,32 @@ def write(args):
 
 
 # ----------------------------------------------------------------------------
+# Sources mode
+# ----------------------------------------------------------------------------
+
+def sources(args):
+    """Feed points of every placement of the lattice for a DEF whose grid
+    is not yet in any configuration, such as a candidate's, with the
+    configuration's pitch, pad and first rail."""
+    config_path = Path(args.config)
+    options = generator_options(power_include(config_path, read_toml(config_path)))
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    names = []
+    for label, origin in lattice(options, args.lattice).items():
+        power = out / f"{label}.power.toml"
+        command = ["python3", "flow/bump_sources.py", "--def", args.def_file, "--out", str(power),
+                   "--pitch", f"{options.pitch:g}", "--pad", f"{options.pad:g}",
+                   "--origin", f"{origin[0]:g}", f"{origin[1]:g}", "--first", options.first]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"{label}: {result.stderr.strip() or result.stdout.strip()}")
+        names.append(str(power))
+    (out / "sources.txt").write_text("\n".join(names) + "\n")
+    print(f"{len(names)} placements written to {out}")
+
+
+# ----------------------------------------------------------------------------
 # Table mode
 # ----------------------------------------------------------------------------
 
@@ -198,18 +245,25 @@ def read_run(entry):
     return {"drops": drops, "seconds": ir.get("seconds")}, None
 
 
-def table(args):
-    manifest_path = Path(args.out) / MANIFEST
+def read_manifest(out):
+    manifest_path = Path(out) / MANIFEST
     try:
-        manifest = json.loads(manifest_path.read_text())
+        return json.loads(manifest_path.read_text())
     except (OSError, ValueError) as error:
         fail(f"{manifest_path}: {error}")
 
-    rows, problems = [], []
+
+def table(args):
+    manifest = read_manifest(args.out)
+
+    rows, problems, worst_of = [], [], {}
     for entry in manifest["placements"]:
         run, problem = read_run(entry)
         if problem:
             problems.append(problem)
+        for rail in bump_sources.RAILS:
+            if run and (rail not in worst_of or run["drops"][rail]["pct"] > worst_of[rail][0]["pct"]):
+                worst_of[rail] = (run["drops"][rail], entry)
         origin = "({:g}, {:g})".format(*entry["origin"])
         pads = [str(entry["pads"][rail]) for rail in bump_sources.RAILS]
         whole = [str(entry["whole_pads"][rail]) for rail in bump_sources.RAILS]
@@ -230,13 +284,25 @@ def table(args):
     for row in [header, ["-" * width for width in widths]] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
+    # The worst placement of each rail, and whether the array may fall
+    # anywhere; only when every placement ran.
+    if not problems:
+        print()
+        for rail in bump_sources.RAILS:
+            drop, entry = worst_of[rail]
+            print(f"worst {rail}: {drop['pct']:.2f} % (limit {drop['limit']:g}) at {entry['placement']} "
+                  "({:g}, {:g}) um, {}".format(*entry["origin"], drop["where"]))
+        failing = [row[0] for row in rows if row[8] != "pass"]
+        print(f"placements over the limit: {len(failing)} of {len(rows)}"
+              + (f" ({', '.join(failing)})" if failing else ""))
+
     for problem in problems:
         print(f"bump_placements: {problem}", file=sys.stderr)
     return 1 if problems else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sign-off drop at four placements of the bump array.")
+    parser = argparse.ArgumentParser(description="Sign-off drop at placements of the bump array.")
     modes = parser.add_subparsers(dest="mode", required=True)
 
     write_parser = modes.add_parser("write", help="scratch configurations and feed points of the four placements")
@@ -244,6 +310,17 @@ def main():
     write_parser.add_argument("--def", dest="def_file", required=True, help="DEF the feed points are written from")
     write_parser.add_argument("--out", required=True, help="folder under build/ for the scratch files and runs")
     write_parser.add_argument("--shift", type=float, help="shift in um (default: half the pitch)")
+    write_parser.add_argument("--lattice", type=float, help="every shift on a lattice of this step in um, "
+                              "over one rail's period (replaces the four placements)")
+
+    sources_parser = modes.add_parser("sources", help="feed points of every placement of the lattice only")
+    sources_parser.add_argument("--config", required=True, help="configuration that gives pitch, pad and rail")
+    sources_parser.add_argument("--def", dest="def_file", required=True, help="DEF of the grid")
+    sources_parser.add_argument("--out", required=True, help="folder for the feed point files")
+    sources_parser.add_argument("--lattice", type=float, default=10.0, help="step in um")
+
+    list_parser = modes.add_parser("list", help="names of the placements that write set up")
+    list_parser.add_argument("--out", required=True, help="folder that write filled")
 
     table_parser = modes.add_parser("table", help="drop of the four runs")
     table_parser.add_argument("--out", required=True, help="folder that write filled")
@@ -251,6 +328,13 @@ def main():
     args = parser.parse_args()
     if args.mode == "write":
         write(args)
+        return 0
+    if args.mode == "sources":
+        sources(args)
+        return 0
+    if args.mode == "list":
+        manifest = read_manifest(args.out)
+        print("\n".join(entry["placement"] for entry in manifest["placements"]))
         return 0
     return table(args)
 
