@@ -385,7 +385,8 @@ drop at four bump placements, and the spare centres) was reviewed once
 before its arrangements were compared. One placement of the stacked
 arrangement had run before, to try the stage scripts, and none of its
 figures was used. Findings R66 to R70 came from the runs that followed,
-and R71 to R74 from reading release 3.0 again.
+R71 to R74 from reading release 3.0 again, R75 to R77 from reading 4.0,
+and R78 from the drop runs of 3.0 over the bump array's whole period.
 
 .. table::
 
@@ -458,6 +459,22 @@ and R71 to R74 from reading release 3.0 again.
          over 30 um from their pins, found by hand and reported in            first or last cell by port group and fails on a pin   document, Section 18.5
          no check                                                             over 30 um that the floorplan document does not
                                                                               explain (R67)
+   R75   From reading 4.0: its two arrangements shared the macro    low       4.0 meets its targets and is not changed. A later     ``runs/rf64_floorplan.rst``, Section 2
+         places and differed in orientation only, so the                      comparison that moves macros compares distinct
+         comparison chose the pin side and not the placement                  places
+   R76   From reading 4.0: mutant survivor 29 is caught by the      low       Traced: bit 50 is padding below the texel field of    ``runs/mutants.rst``, Section 3 (survivor 29)
+         bank testbench and by no locked test, and why was not                its container, which no read path uses (24 read data
+         traced                                                               pins of each macro drive nothing). The locked
+                                                                              testbench is not changed
+   R77   From reading 4.0: its record gave the seven locked bench   low       The runs overlap (all start at once and end within    ``runs/release_4_0.rst``, Section 8
+         runs of CI as one after the other                                    25 s of each other); the record says so now. The
+                                                                              serial parts of CI are the mutant run and the four
+                                                                              placements with their early checks
+   R78   From the lattice runs: 3.0 misses 2 % at 22 of the 32      high      Open. The top mesh takes 59 to 70 % of the worst      ``runs/tall_supply.rst``, integration notes,
+         placements of the array, up to 3.54 % on VSS, at the                 drop, and M8 and M9 are at the densest mesh that the  Section 16
+         banks at the ends of the upper tier                                  LEF and the deck allow, so no change of those layers
+                                                                              alone can meet the limit. The next step moves the
+                                                                              tiers down from the north edge in a new layout
    ====  =========================================================  ========  ====================================================  =================================================
 
 2 Notes

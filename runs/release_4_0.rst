@@ -268,7 +268,11 @@ early sign-off run and own checks on its placed DEF, the check of the
 unchanged sources and the bank bench. It passed again on a clean clone of
 1385918 (the records of this run and the record commit in the releases
 document, run ci-4.0-records) in 15 minutes 46 seconds, with the machine
-otherwise idle; the locked bench of the seven configurations took 80 to
-99 seconds each of that, one after the other. On a clean clone of 7573c76,
+otherwise idle. The locked bench of the seven configurations took 80 to
+99 seconds a run. The runs overlap, as the ``bench`` target starts them
+together: in the ci-4.0-final run all seven started within the same
+second and ended within 25 seconds of each other, and the target prints
+their logs one after the other only once all have ended. This section
+first said that they ran one after the other. On a clean clone of 7573c76,
 which adds the CI rows, it passed in 14 minutes 18 seconds (run
 ci-4.0-final).
