@@ -132,7 +132,11 @@ and below them at every shift, which the best row (y shift 10 um, worst
 1.66 % VDD and 2.48 % VSS) shows in part. The next candidate is
 therefore a layout anew in the 3.0 outline and pins with the tiers moved
 down from the north edge, compared at placement and global route with
-the lattice estimate.
+the lattice estimate. A first trial of the floorplan with both tiers
+20 um lower (scratch run tall-tiers-down-20) stopped in the floorplan
+stage, because the datapath regions are stacked under the tiers and then
+reach 2.2 um below the core. Moving the tiers therefore means placing
+part of the datapath regions above them, which was not done in this run.
 
 4 Failed attempt and not checked
 ================================
