@@ -386,7 +386,7 @@ before its arrangements were compared. One placement of the stacked
 arrangement had run before, to try the stage scripts, and none of its
 figures was used. Findings R66 to R70 came from the runs that followed,
 R71 to R74 from reading release 3.0 again, R75 to R77 from reading 4.0,
-and R78 from the drop runs of 3.0 over the bump array's whole period.
+and R78 to R80 from the drop runs over the bump array's whole period.
 
 .. table::
 
@@ -475,6 +475,12 @@ and R78 from the drop runs of 3.0 over the bump array's whole period.
          banks at the ends of the upper tier                                  LEF and the deck allow, so no change of those layers
                                                                               alone can meet the limit. The next step moves the
                                                                               tiers down from the north edge in a new layout
+   R79   From the lattice runs: 1.2 and 2.0 miss 2 % on VSS at      high      Open, no change to the releases. The integration      ``runs/bump_placements.rst``, Section 5,
+         every shift of 10 um in y (up to 2.16 and 2.25 %), at                notes give the shifts that each release needs         integration notes, Section 16
+         bank 4 at the east end of the lower tier, which the four
+         placements tried before did not reach
+   R80   From the lattice runs: 4.0 misses 2 % on VSS at one        medium    Open, no change to 4.0. The integration notes give    ``runs/bump_placements.rst``, Section 5,
+         shift, (0, 30) um, with 2.14 % at its north-east macro               the shift to avoid                                    integration notes, Section 16
    ====  =========================================================  ========  ====================================================  =================================================
 
 2 Notes

@@ -717,8 +717,9 @@ The sign-off feed points assume a VDD bump centred on the die's
 lower-left corner, and with a VSS bump there the drop is 1.53 % and
 1.63 %. With the array shifted by (20, 20) um only three pads of each rail
 fall fully on the tall die, and the drop rises to 2.92 % on VDD and 2.39 %
-on VSS, over the limit. The chip must therefore place the derivative with
-a bump of the 40 um array centred on its lower-left corner. The worst hold slack at FF is
+on VSS, over the limit. Over the array's whole period 22 of 32 shifts
+miss the limit, and the chip must place the array at one of the ten that
+meet it (Section 16). The worst hold slack at FF is
 11.7 ps, so 5 to 7 ps remain when the chip is timed flat.
 
 The derivative holds 23,776 placed cells besides the banks, 1,582 of them
@@ -730,45 +731,48 @@ The top must read the RVT Liberty and layouts of the kit, as for 1.3.
 
 The static drop of every release is signed off with a VDD bump of the
 40 um checkerboard (16 um pads) centred on the die's lower-left corner.
-The chip may place the array elsewhere over the block, so the sign-off
-drop check was run on the final database of each release with the array
-as signed off and shifted by half its pitch in x, in y and in both. The
-drop of each rail at the four placements is listed below against the 2 %
-limit, with the origin given as the centre of a VDD bump in um from the
-die's lower-left corner.
+The chip may place the array elsewhere over the block, and the pads of
+one rail repeat every 80 um in x and 40 um in y. The sign-off drop check
+was therefore run on the final database of 1.2, 2.0, 3.0 and 4.0 at the
+32 shifts of the array on a 10 um lattice over that period, from (0, 0)
+to (70, 30) um. The worst drop of each rail is listed below against the
+2 % limit, with its shift (the centre of a VDD bump in um from the die's
+lower-left corner), its bank and the count of shifts that miss the limit
+on that rail.
 
 .. table::
 
-   =======  ===========  ======  ======  =======
-   Release  Origin       VDD     VSS     Verdict
-            (um)         (%)     (%)
-   =======  ===========  ======  ======  =======
-   1.2      (0, 0)       1.50    1.45    pass
-   1.2      (20, 0)      1.46    1.29    pass
-   1.2      (0, 20)      1.71    1.67    pass
-   1.2      (20, 20)     1.86    1.71    pass
-   2.0      (0, 0)       1.56    1.51    pass
-   2.0      (20, 0)      1.51    1.34    pass
-   2.0      (0, 20)      1.78    1.74    pass
-   2.0      (20, 20)     1.94    1.78    pass
-   3.0      (0, 0)       1.69    1.63    pass
-   3.0      (20, 0)      1.66    2.36    fail
-   3.0      (0, 20)      2.22    1.99    fail
-   3.0      (20, 20)     2.92    2.39    fail
-   4.0      (0, 0)       1.32    1.30    pass
-   4.0      (20, 0)      1.46    1.49    pass
-   4.0      (0, 20)      1.23    1.29    pass
-   4.0      (20, 20)     1.22    1.09    pass
-   =======  ===========  ======  ======  =======
+   =======  ====  ========  ===========  ========  ===========
+   Release  Rail  Worst     Shift        Bank      Shifts over
+                  (%)       (um)                   2 %
+   =======  ====  ========  ===========  ========  ===========
+   1.2      VDD   1.86      (20, 20)     4         0
+   1.2      VSS   2.16      (70, 10)     4         8
+   2.0      VDD   1.94      (20, 20)     4         0
+   2.0      VSS   2.25      (70, 10)     4         8
+   3.0      VDD   2.92      (20, 20)     4         14
+   3.0      VSS   3.54      (50, 20)     4         19
+   4.0      VDD   1.98      (30, 30)     0         0
+   4.0      VSS   2.14      (0, 30)      4         1
+   =======  ====  ========  ===========  ========  ===========
 
-Releases 1.2 and 2.0 meet the limit at every placement. The worst is the
-shift in both directions, which leaves 0.14 points (1.2) and 0.06
-points (2.0) under the limit, against 0.50 and 0.44 points as signed off. Release 3.0 meets the limit only as signed
-off, and the chip must centre a VDD bump of the 40 um array on the
-derivative's lower-left corner. Release 4.0 meets the limit at every
-placement with 0.5 points or more to spare, so the chip may place the
-array freely over it. The runs are recorded in
-``runs/bump_placements.rst``.
+No release may take the array at any shift. Releases 1.2 and 2.0 miss
+the limit on VSS at each of the eight shifts of 10 um in y (2.01 to
+2.16 % for 1.2, 2.09 to 2.25 % for 2.0) and meet it at the other 24, so
+the chip must keep the array's rows off a shift of 10 um in y. Release
+4.0 misses it only at (0, 30) um, on VSS at 2.14 %, and meets it at the
+other 31. Release 3.0 meets the limit at 10 shifts only: (0, 0), (0, 10),
+(0, 30), (20, 10), (30, 0), (30, 10), (40, 0), (40, 10), (60, 10) and
+(70, 10) um. The chip must place one of these over each 3.0 instance, or
+take a later release of the tall derivative. The worst drops lie at the
+banks at the ends of a tier in every release. Shifts between the lattice
+points were not run, so a placement between two passing shifts is not
+covered.
+
+The runs and the drop of every shift are recorded in
+``runs/bump_placements.rst`` (Section 5) and, for 3.0 with the cause of
+its drop, in ``runs/tall_supply.rst``.
+
 
 17 The register-file derivative
 ===============================
@@ -877,8 +881,9 @@ at FF, with the budgets of Section 5.
 The workload at 888.9 ps gives 75.13 mW at TT, of which 60.45 mW are the
 twenty macros (estimate: their view's energy and leakage, and 1.2 mW each
 from the limits), against 68.83 mW for 1.2. The static drop is 1.32 % on
-VDD and 1.30 % on VSS as signed off, and at most 1.49 % at the other
-three placements of the bump array (Section 16). The worst hold slack at
+VDD and 1.30 % on VSS as signed off. Over the other 31 shifts of the
+bump array it is at most 1.98 % on VDD, and it misses the limit at one
+shift, (0, 30) um, with 2.14 % on VSS (Section 16). The worst hold slack at
 FF is 9.7 ps, so 3 to 6 ps remain when the chip is timed flat.
 
 The derivative holds 24,703 placed cells besides the macros, 1,416 of

@@ -140,3 +140,55 @@ section taken out of one and another removed (exit 1).
    shift_xy    (20, 20)     3         3         3          3          -        -        not run  -
    bump_placements: build/bump_placements/bad_input/shift_y/report.json: no ir check
    bump_placements: build/bump_placements/bad_input/shift_xy/report.json: [Errno 2] No such file or directory: ...
+
+5 Lattice placements
+====================
+
+The pads of one rail repeat every 80 um in x and 40 um in y, so the four
+placements above cover a small part of the array's period. With
+``BUMP_LATTICE=10`` the target runs the sign-off ``ir`` check at the 32
+shifts of a 10 um lattice over that period, from (0, 0) to (70, 30) um,
+and ``flow/bump_placements.py table`` adds the worst shift of each rail
+(runs bump-lattice-1.2, bump-lattice-2.0, bump-lattice-3.0 and
+bump-lattice-4.0, with the scripts of commit 204b056 on the final
+databases of the working build, whose DEFs equal their release digests).
+
+.. code-block:: text
+
+   make bump-placements BUMP_CONFIG=signoff/yuv_sampler_1_2.toml BUMP_DEF=build/eco_1_2/final.def \
+        BUMP_LATTICE=10 BUMP_SIDE=3 BUMP_OUT=build/bump_placements/eco_1_2_lattice
+
+The configured shift reproduced the committed feed points on all four
+databases. The worst drop of each release and rail is listed below.
+
+.. table::
+
+   =======  ==========================  ==========================  ===========
+   Release  VDD worst (%, shift um)     VSS worst (%, shift um)     Shifts over
+                                                                    2 %
+   =======  ==========================  ==========================  ===========
+   1.2      1.86 at (20, 20)            2.16 at (70, 10)            8
+   2.0      1.94 at (20, 20)            2.25 at (70, 10)            8
+   3.0      2.92 at (20, 20)            3.54 at (50, 20)            22
+   4.0      1.98 at (30, 30)            2.14 at (0, 30)             1
+   =======  ==========================  ==========================  ===========
+
+On the wide die VDD passes everywhere, while VSS misses the limit at all
+eight shifts of 10 um in y (1.2: 2.01 to 2.16 %, 2.0: 2.09 to 2.25 %),
+at bank 4 at the east end of the lower tier, (101.5, 68.3) um. The four
+placements of Section 3 had missed that row. Release 4.0 misses only at
+(0, 30) um, on VSS at the north-east macro, and 3.0's drop at every shift
+is given in ``runs/tall_supply.rst``, Section 1. The integration notes
+(Section 16) give the shifts that each release needs.
+
+The 128 runs took 390 to 650 s each, up to twelve side by side, from
+14:43 to 16:27 for the three releases after 3.0. The table of 4.0 was
+written by hand with ``flow/bump_placements.py table`` after its last
+runs were restarted four side by side, the first runner having been
+stopped with two of its runs under way, which then ended and were read.
+The 4.0 runs shared the machine with a CI run at a lower priority. The
+new summary step of ``ir-lattice`` (``flow/ir_lattice.py``) was seen
+failing on a summary with one rail's row of a placement taken out and on
+one with a garbled row (exit 1 both). Shifts between the lattice points
+and releases 1.0, 1.1 and 1.3 were not run.
+

@@ -122,6 +122,15 @@ folder.
    release-4.0            1b9eeaf   sign-off    +14.8   0          +9.7      0         0      8,490       ``release_4_0.rst``
    ci-4.0-records         1385918   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
    ci-4.0-final           7573c76   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
+   bump-lattice-3.0       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   ir-lattice-3.0         204b056   own check   n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   ir-shares-3.0          204b056   own check   n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   grid-wide-straps       (none)    grid        n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   tall-tiers-down-20     (none)    floorplan   n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   bump-lattice-1.2       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   bump-lattice-2.0       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   bump-lattice-4.0       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
+   ci-lattice             7735b66   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -251,4 +260,16 @@ SIGNOFF PASS and ``--release`` PASS on 1.0 to 1.2, 2.0, 3.0 and 4.0, with
 run was ``.ci/run`` with an empty home folder on a clean clone of the
 records commit with the releases document's record commit, green in 15
 minutes 46 seconds on an idle machine. The ci-4.0-final run was the same on
-the commit that added that row, green in 14 minutes 18 seconds.
+the commit that added that row, green in 14 minutes 18 seconds. The
+bump-lattice runs were the sign-off drop check at the 32 shifts of the
+bump array on a 10 um lattice, on the final databases of 1.2, 2.0, 3.0
+and 4.0 (``bump_placements.rst``, Section 5, and ``tall_supply.rst``).
+The ir-lattice and ir-shares runs were the own estimate of 3.0 at the
+same shifts and its share of each layer in the worst drop. The
+grid-wide-straps run was stopped by the grid generator, which refuses M8
+and M9 straps wider than 2 um, and tall-tiers-down-20 stopped in the
+floorplan stage with the datapath regions below the core. The
+ci-lattice run was ``.ci/run`` with an empty home folder on a clean clone
+of 7735b66, green in 27 minutes 4 seconds at a lower priority beside
+twelve sign-off drop runs, so its time says nothing of the 20-minute
+budget.
