@@ -273,6 +273,13 @@ otherwise idle. The locked bench of the seven configurations took 80 to
 together: in the ci-4.0-final run all seven started within the same
 second and ended within 25 seconds of each other, and the target prints
 their logs one after the other only once all have ended. This section
-first said that they ran one after the other. On a clean clone of 7573c76,
+first said that they ran one after the other. A later trial that shared
+the cores among the runs instead of giving each ``-j 4`` (run
+bench-split, on 19df30c) was not faster: 130 s against 124 s for
+``make bench`` with the seven configurations on an idle machine, and
+169 s against 129 s with an eighth. It was not applied. The parts of CI
+that run one after the other are the mutant run and the four placements
+with their early checks, each 68 to 79 s in an idle run of ``.ci/run``
+that took 11 minutes 12 seconds. On a clean clone of 7573c76,
 which adds the CI rows, it passed in 14 minutes 18 seconds (run
 ci-4.0-final).

@@ -131,6 +131,9 @@ folder.
    bump-lattice-2.0       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
    bump-lattice-4.0       204b056   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``bump_placements.rst``
    ci-lattice             7735b66   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   ir-path-3.0            (none)    own check   n/a     n/a        n/a       n/a       n/a    n/a         ``tall_supply.rst``
+   survivor-29-trace      19df30c   simulation  n/a     n/a        n/a       n/a       n/a    n/a         ``mutants.rst``
+   bench-split            19df30c   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_4_0.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -272,4 +275,18 @@ floorplan stage with the datapath regions below the core. The
 ci-lattice run was ``.ci/run`` with an empty home folder on a clean clone
 of 7735b66, green in 27 minutes 4 seconds at a lower priority beside
 twelve sign-off drop runs, so its time says nothing of the 20-minute
-budget.
+budget. The
+ir-path-3.0 run tried to follow the worst path of 3.0 through the
+segment currents of the drop runs. A solve of the estimate's network by
+conjugate gradients did not converge in 20,000 iterations (19 minutes),
+and the current files leave out 172,323 of the 441,345 segments, so the
+path drops came out 7 to 19 mV under the pins' drop. The method was
+dropped for the layer shares of ir-shares-3.0. The survivor-29-trace run
+was the locked testbench in the simulator on a copy of the 4.0 sources
+with the mutant in the bank wrapper, twelve runs, each giving BENCH PASS
+with the samples of the unchanged design (``mutants.rst``, Section 3).
+The bench-split run measured ``make bench`` with the cores shared out
+among the configurations' runs, against the runs at ``-j 4``: 130 s
+against 124 s for seven configurations on an idle machine, and 169 s
+against 129 s with an eighth, so the change was not applied
+(``release_4_0.rst``, Section 8).

@@ -14,7 +14,7 @@ pads of one rail repeat every 80 um in x and 40 um in y. The sign-off
 ``ir`` check was run on the 3.0 final database (DEF digest 3d5392a8, equal
 to the release) at the 32 shifts of the array on a 10 um lattice over that
 period, each with the feed points of its placement (run
-tall-lattice-3.0, commit 204b056 with the working copy's build).
+bump-lattice-3.0, commit 204b056 with the working copy's build).
 
 .. code-block:: text
 
@@ -61,8 +61,8 @@ the check's own power simulation.
 2 Where the drop is lost
 ========================
 
-The own estimate (``make ir-lattice``) was run on the same database at
-the same 32 placements. It reads higher than sign-off where the drop is
+The own estimate (``make ir-lattice``, run ir-lattice-3.0) was run on the
+same database at the same 32 placements. It reads higher than sign-off where the drop is
 large (3.34 % against 2.92 % on VDD at (20, 20) um, 4.01 % against
 3.54 % on VSS at (50, 20) um) and agrees within 0.1 points as signed off
 (1.76 and 1.85 % against 1.69 and 1.63 %). It fails 25 of the 32
@@ -74,7 +74,7 @@ taken with the estimate's network. At fixed currents the drop grows
 with the resistances at degree one, so the sum over layers of each
 layer's resistance times the drop's slope in it is the whole drop. Each
 slope comes from a run with that layer's resistance 2 % higher
-(``LATTICE_SHARES=1``). The shares add up to within 1 % of the drop in
+(``LATTICE_SHARES=1``, run ir-shares-3.0). The shares add up to within 1 % of the drop in
 all six cases, and the check stops the run at 3 %. The shares are listed
 below in mV for the placement as signed off and the two worst ones.
 
@@ -112,8 +112,8 @@ the few feed points that reach the upper tier.
 =====================================
 
 The mesh gives each rail a third of M8 and of M9, with 2 um straps 1 um
-apart. A first candidate, 5 um straps 1 um apart (each rail 42 %), was
-refused by the grid generator, since the LEF allows at most 2 um on M8
+apart. A first candidate, 5 um straps 1 um apart (each rail 42 %, scratch run
+grid-wide-straps), was refused by the grid generator, since the LEF allows at most 2 um on M8
 and M9 (PDN-0107). The layout deck's 1 um spacing between long edges then
 makes 2 um straps at a 6 um pitch the densest mesh of two interleaved
 rails, which is the mesh of 3.0. A change of M8 and M9 can only move the
@@ -141,7 +141,7 @@ part of the datapath regions above them, which was not done in this run.
 4 Failed attempt and not checked
 ================================
 
-A first breakdown followed the worst path from the macro pin to its feed
+A first breakdown (run ir-path-3.0) followed the worst path from the macro pin to its feed
 point through the segment currents of the run's current file. The file
 leaves out 172,323 of the network's 441,345 segments, so the paths came
 out 7 to 19 mV under the pins' drop, and the method was dropped for the
