@@ -239,15 +239,96 @@ frozen-exceptions-1.3: $(ECO_1_3_DIR)/final.odb
 	  --out signoff/yuv_sampler_1_3.frozen.toml
 
 # ----------------------------------------------------------------------------
+# Release 1.4: edge straps of the top supply layers on the routed 1.3
+# database
+# ----------------------------------------------------------------------------
+
+# Only M8, M9 and the V7 and V8 vias change. SUPPLY_EDGES names the edges
+# that get a strap (all four if empty).
+ECO_1_4_DIR   := build/eco_1_4
+ECO_1_4_START := $(ECO_1_3_DIR)/final.odb
+SUPPLY_EDGES  ?=
+export SUPPLY_EDGES
+
+$(ECO_1_4_DIR)/eco_supply.odb: $(ECO_1_4_START) $(call eco_sum,eco/1.4/supply.tcl) $(eco_common)
+	$(call eco_stage,1.4,supply,$(ECO_1_4_DIR),$(ECO_1_4_START))
+
+$(ECO_1_4_DIR)/final.odb: $(ECO_1_4_DIR)/eco_supply.odb $(call eco_sum,eco/1.4/finish.tcl) $(eco_1_3_common)
+	$(call eco_stage,1.4,finish,$(ECO_1_4_DIR),$(ECO_1_4_START))
+	cp $(ECO_1_3_DIR)/floorplan.def $(ECO_1_3_DIR)/scan_chains.txt $(ECO_1_3_DIR)/slice_slots.txt $(ECO_1_4_DIR)/
+
+$(ECO_1_4_DIR)/final.def $(ECO_1_4_DIR)/final.v $(ECO_1_4_DIR)/floorplan.def $(ECO_1_4_DIR)/scan_chains.txt \
+	$(ECO_1_4_DIR)/slice_slots.txt: $(ECO_1_4_DIR)/final.odb ;
+
+$(ECO_1_4_DIR)/final.gds: $(ECO_1_4_DIR)/final.def $(call eco_sum,flow/merge_gds.py)
+	$(call eco_gds,$(ECO_1_4_DIR))
+
+$(ECO_1_4_DIR)/final.png: $(ECO_1_4_DIR)/final.def $(call eco_sum,flow/picture.py)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd def=$(ECO_1_4_DIR)/final.def \
+	    -rd slots=$(ECO_1_4_DIR)/slice_slots.txt \
+	    -rd supply=1 \
+	    -rd out=$@
+
+# A candidate of the comparison: the supply stage with its own edges on the
+# 1.3 database, in a folder of its own, and the own drop estimate at the
+# 128 shifts of a 5 um lattice over the bump period
+SUPPLY_CANDIDATE ?= $(if $(SUPPLY_EDGES),$(subst $(space),_,$(strip $(SUPPLY_EDGES))),all)
+SUPPLY_CAND_DIR  ?= build/supply_1_4/$(SUPPLY_CANDIDATE)
+space := $(subst ,, )
+
+.PHONY: supply14-candidate
+supply14-candidate: $(ECO_1_4_START)
+	$(call eco_stage,1.4,supply,$(SUPPLY_CAND_DIR),$(ECO_1_4_START))
+	$(MAKE) --no-print-directory ir-lattice LATTICE_DATABASE=$(SUPPLY_CAND_DIR)/eco_supply.odb \
+	  LATTICE_CONFIG=signoff/yuv_sampler_1_3.toml LATTICE_STEP=5 LATTICE_DIR=$(SUPPLY_CAND_DIR)/lattice
+
+# A candidate of the second kind, supply on M6 and M7 over the upper banks,
+# on a copy of the 1.4 supply stage: BANK_STRAP_REGION (tier or banks),
+# BANK_STRAP_LAYERS and BANK_STRAP_FIT=1 (pieces between the signal wires)
+# choose it. Its own drop estimate runs at BANK_SHIFTS, and BANK_REROUTE=1
+# then routes every signal anew around the straps.
+BANK_STRAP_REGION ?=
+BANK_STRAP_LAYERS ?=
+BANK_STRAP_FIT    ?=
+BANK_REROUTE      ?=
+BANK_SHIFTS       ?= 0,0 25,15 30,11.21 65,15 65,10 25,20 30,15 70,11.21
+BANK_CAND_DIR     ?= build/supply_1_4/bank_$(or $(BANK_STRAP_REGION),tier)$(if $(BANK_STRAP_FIT),_fit)
+export BANK_STRAP_REGION BANK_STRAP_LAYERS BANK_STRAP_FIT
+
+.PHONY: bank14-candidate
+bank14-candidate: $(ECO_1_4_DIR)/eco_supply.odb
+	@mkdir -p $(BANK_CAND_DIR)
+	cp $< $(BANK_CAND_DIR)/eco_supply.odb
+	$(call eco_stage,1.4,bank_straps,$(BANK_CAND_DIR),$<)
+	$(MAKE) --no-print-directory ir-lattice LATTICE_DATABASE=$(BANK_CAND_DIR)/eco_bank_straps.odb \
+	  LATTICE_CONFIG=signoff/yuv_sampler_1_4.toml LATTICE_SHIFTS="$(BANK_SHIFTS)" LATTICE_DIR=$(BANK_CAND_DIR)/lattice
+	$(if $(BANK_REROUTE),$(call eco_stage,1.4,reroute,$(BANK_CAND_DIR),$<))
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-1.1 eco-1.2 eco-1.3 eco-final eco-clean
+.PHONY: eco-1.1 eco-1.2 eco-1.3 eco-1.4 eco-final eco-clean
 eco-1.1: $(ECO_1_1_DIR)/final.gds
 eco-1.2: $(ECO_1_2_DIR)/final.gds $(ECO_1_2_NETLIST) $(ECO_1_2_DIR)/functional.v
 eco-1.3: eco-1.2 $(ECO_1_3_DIR)/final.gds
-eco-final: eco-1.1 eco-1.2 eco-1.3 $(ECO_1_2_DIR)/final.png $(ECO_1_3_DIR)/final.png
+eco-1.4: eco-1.3 $(ECO_1_4_DIR)/final.gds
+eco-final: eco-1.1 eco-1.2 eco-1.3 eco-1.4 $(ECO_1_2_DIR)/final.png $(ECO_1_3_DIR)/final.png $(ECO_1_4_DIR)/final.png
 
 eco-clean:
-	rm -rf $(ECO_1_1_DIR) $(ECO_1_2_DIR) $(ECO_1_3_DIR) build/eco_sums
+	rm -rf $(ECO_1_1_DIR) $(ECO_1_2_DIR) $(ECO_1_3_DIR) $(ECO_1_4_DIR) build/eco_sums
 
+
+# ----------------------------------------------------------------------------
+# Views of release 1.3
+# ----------------------------------------------------------------------------
+
+# The views at the root of views/ are those of 1.4. Those of 1.3 are built
+# from its final database into its own folder and kept under views/1_3.
+.PHONY: views-1.3 views-1.3-check
+views-1.3: $(ECO_1_3_DIR)/final.gds
+	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views
+
+views-1.3-check: views-1.3
+	$(MAKE) --no-print-directory views-check FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views

@@ -48,7 +48,9 @@ ir-estimate:
 
 # The own estimate of one database at the 32 placements of the bump array
 # on a 10 um lattice, with feed points written from its own DEF, so that a
-# candidate grid can be judged before any sign-off run. LATTICE_DEF is the
+# candidate grid can be judged before any sign-off run. LATTICE_STEP sets
+# the lattice, and LATTICE_SHIFTS (X,Y ...) replaces it by those shifts
+# (0,0 is the configured placement). LATTICE_DEF is the
 # DEF of LATTICE_DATABASE, LATTICE_CONFIG gives the pitch, pad and rail.
 # LATTICE_SHARES=1 adds the share of each layer and via level in the drop
 # of the worst macro, LATTICE_DECK=1 each net's network as a SPICE deck.
@@ -58,13 +60,16 @@ LATTICE_CONFIG   ?= signoff/yuv_sampler_3_0.toml
 LATTICE_DIR      ?= $(BUILD)/ir_lattice/$(notdir $(patsubst %/,%,$(dir $(LATTICE_DATABASE))))
 LATTICE_DECK     ?=
 LATTICE_SHARES   ?=
+LATTICE_STEP     ?= 10
+LATTICE_SHIFTS   ?=
 
 .PHONY: ir-lattice
 ir-lattice:
 	@test -n "$(LATTICE_DATABASE)" || { echo "ir-lattice needs LATTICE_DATABASE"; exit 1; }
 	@test -f $(LATTICE_DATABASE) || { echo "ir-lattice: $(LATTICE_DATABASE) is missing"; exit 1; }
 	@mkdir -p $(LATTICE_DIR)
-	python3 flow/bump_placements.py sources --config $(LATTICE_CONFIG) --def $(LATTICE_DEF) --out $(LATTICE_DIR)/sources
+	python3 flow/bump_placements.py sources --config $(LATTICE_CONFIG) --def $(LATTICE_DEF) --out $(LATTICE_DIR)/sources \
+	  $(if $(LATTICE_SHIFTS),--shifts $(LATTICE_SHIFTS),--lattice $(LATTICE_STEP))
 	@echo "layout: ir_lattice $(LATTICE_DATABASE)"
 	@start=$$(date +%s); \
 	if BUILD_DIR=$(dir $(LATTICE_DATABASE)) IR_DATABASE=$(LATTICE_DATABASE) IR_DIR=$(LATTICE_DIR) \
