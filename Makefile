@@ -6,14 +6,14 @@ SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
 CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml \
-           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_2_0.toml signoff/yuv_sampler_3_0.toml \
-           signoff/yuv_sampler_3_1.toml signoff/yuv_sampler_4_0.toml
-LATEST  := signoff/yuv_sampler_1_3.toml
+           signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_1_4.toml signoff/yuv_sampler_2_0.toml \
+           signoff/yuv_sampler_3_0.toml signoff/yuv_sampler_3_1.toml signoff/yuv_sampler_4_0.toml
+LATEST  := signoff/yuv_sampler_1_4.toml
 SIGNOFF := signoff
 JOBS    ?= 6
 
 LAYOUT_DIR ?= build/flow
-FINAL_DIR  ?= build/eco_1_3
+FINAL_DIR  ?= build/eco_1_4
 
 .PHONY: all ci model-check bench mutants early grade-early tall-early tall31-early rf64-early derivative-early \
         rf64-sources-check floorplan-check \
@@ -169,10 +169,11 @@ level-checks: $(CHECK_DIR)/final.def $(CHECK_DIR)/final.v
 
 # The final DEFs of 1.0 to 1.3, 2.0, 3.0 and 4.0 built here against those
 # of their release runs (design commits ef225e4, dfdad89, 782915c, c900320,
-# 7c81aa8, 289d717 and 1b9eeaf), and that of 3.1 against the working copy's
-# build that its release run repeats
+# 7c81aa8, 289d717 and 1b9eeaf), and those of 3.1 and 1.4 against the
+# working copy's builds that their release runs repeat
 release-defs: $(LAYOUT_DIR)/final.def $(ECO_1_1_DIR)/final.def $(ECO_1_2_DIR)/final.def $(ECO_1_3_DIR)/final.def \
-		$(GRADE_DIR)/final.def $(TALL_DIR)/final.def $(TALL31_DIR)/final.def $(RF64_DIR)/final.def
+		$(ECO_1_4_DIR)/final.def $(GRADE_DIR)/final.def $(TALL_DIR)/final.def $(TALL31_DIR)/final.def \
+		$(RF64_DIR)/final.def
 	sha256sum -c checks/release_defs.sha256
 
 # The layout deck's windows of the 1.2 sign-off draws that hold the cells
@@ -217,8 +218,8 @@ RF64_FAR_PINS := 'scan_*' 'fill_*' probe_valid probe_ready 'probe_chroma_x[1]' '
 # The same for release 3.1 (YUV Sampler Floorplan, Section 19.5)
 TALL31_FAR_PINS := 'scan_*' 'sample_*' fill_ready fill_plane
 
-# Each release's own checks, the power breakdown of 1.2, 1.3, 2.0, 3.0 and
-# 4.0, and the views of 1.3, of the 1.2 GHz grade and of the two
+# Each release's own checks, the power breakdown of 1.2 to 1.4, 2.0, 3.0,
+# 3.1 and 4.0, and the views of 1.3, 1.4, the 1.2 GHz grade and the
 # derivatives
 final-checks:
 	@status=0; \
@@ -240,6 +241,14 @@ final-checks:
 	  HOLD_LIMIT=1600 || status=1; \
 	$(MAKE) power-breakdown FINAL_DIR=$(ECO_1_2_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-1.2 || status=1; \
 	$(MAKE) power-breakdown FINAL_DIR=$(ECO_1_3_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-1.3 || status=1; \
+	$(MAKE) views-1.3-check || status=1; \
+	echo "checks: release 1.4"; \
+	$(MAKE) -k level-checks CHECK_DIR=$(ECO_1_4_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 \
+	  SPARE_FLAGS="--used $(ECO_1_2_DIR)/reports/spares_used.txt --revision 0x0102" \
+	  VT_FLAGS="--reference $(ECO_1_2_DIR)/final.def" || status=1; \
+	$(MAKE) hold-report FINAL_DIR=$(ECO_1_4_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-1.4/parasitics \
+	  HOLD_LIMIT=1600 || status=1; \
+	$(MAKE) power-breakdown FINAL_DIR=$(ECO_1_4_DIR) POWER_RUN=$(BUILD)/signoff/yuv_sampler-1.4 || status=1; \
 	$(MAKE) views-check || status=1; \
 	echo "checks: release 2.0"; \
 	$(MAKE) -k level-checks CHECK_DIR=$(GRADE_DIR) CHECK_TREE=$(ECO_1_2_DIR)/src SPARES=1 LAYOUT_SDC=$(GRADE_SDC) \
@@ -283,19 +292,29 @@ final-checks:
 	exit $$status
 
 # Every level from the committed files: release 1.0 to GDS, the changes of
-# 1.1 to 1.3 on the databases before them, the 1.2 GHz grade and the two
-# derivatives from synthesis to GDS, the views of 1.3, the grade and the
-# derivatives, the sign-off
-# command on each release's configuration and the own checks.
-# Each part runs even when one before it fails, and the target fails if
-# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# 1.1 to 1.4 on the databases before them, the 1.2 GHz grade and the
+# derivatives from synthesis to GDS, the views of 1.3, 1.4, the grade and
+# the derivatives, the sign-off command on each release's configuration
+# and the own checks. The sign-off runs go side by side, SIGNOFF_SIDE at a
+# time with SIGNOFF_JOBS threads each, and each writes its own log under
+# build/signoff. Each part runs even when one before it fails, and the
+# target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_SIDE ?= 9
+SIGNOFF_JOBS ?= 2
+
 signoff:
 	@status=0; \
-	$(MAKE) synth layout-final eco-final views grade-2.0 grade-views tall-3.0 tall-views tall-3.1 tall31-views rf64-4.0 \
-	  rf64-views || status=1; \
-	for config in $(CONFIGS); do \
-	    $(SIGNOFF) run $$config -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(MAKE) synth layout-final eco-final views views-1.3 grade-2.0 grade-views tall-3.0 tall-views tall-3.1 \
+	  tall31-views rf64-4.0 rf64-views || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	printf '%s\n' $(CONFIGS) | xargs -P $(SIGNOFF_SIDE) -I {} bash -c '\
+	    log=$(BUILD)/signoff/run_$$(basename {} .toml).log; \
+	    start=$$(date +%s); \
+	    $(SIGNOFF) run {} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	    code=$$?; \
+	    echo "signoff: {} exit $$code in $$(( $$(date +%s) - start )) s, $$(tail -1 $$log)"; \
+	    exit $$code' || status=1; \
+	for config in $(CONFIGS); do tail -3 $(BUILD)/signoff/run_$$(basename $$config .toml).log; done; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 

@@ -100,6 +100,13 @@ def whole_pads(die, origin, pitch, half_pad, first):
     return counts
 
 
+def shift_label(shift_x, shift_y):
+    """Name of a placement by its shift, with p for the point of a fraction."""
+    def part(value):
+        return f"{value:02.0f}" if abs(value - round(value)) < 1e-9 else f"{value:05.2f}".replace(".", "p")
+    return "configured" if shift_x == 0 and shift_y == 0 else f"x{part(shift_x)}_y{part(shift_y)}"
+
+
 def lattice(options, step):
     """Shifts of the array on a lattice of STEP um over one rail's period,
     the configured placement first, named by their shift from it."""
@@ -110,9 +117,29 @@ def lattice(options, step):
     for column in range(round(columns)):
         for row in range(round(rows)):
             shift_x, shift_y = column * step, row * step
-            label = "configured" if (column, row) == (0, 0) else f"x{shift_x:02.0f}_y{shift_y:02.0f}"
-            origins[label] = (options.origin[0] + shift_x, options.origin[1] + shift_y)
+            origins[shift_label(shift_x, shift_y)] = (options.origin[0] + shift_x, options.origin[1] + shift_y)
     return origins
+
+
+def listed(options, shifts, configured=True):
+    """Each shift given as X,Y in um, after the configured placement unless
+    it is left out."""
+    origins = {"configured": options.origin} if configured else {}
+    for text in shifts:
+        try:
+            shift_x, shift_y = (float(value) for value in text.split(","))
+        except ValueError:
+            fail(f"a shift is given as X,Y in um, not {text!r}")
+        origins[shift_label(shift_x, shift_y)] = (options.origin[0] + shift_x, options.origin[1] + shift_y)
+    return origins
+
+
+def placements(options, args, configured=True):
+    if args.lattice and args.shifts:
+        fail("give a lattice or a list of shifts, not both")
+    if args.shifts:
+        return listed(options, args.shifts, configured)
+    return lattice(options, args.lattice)
 
 
 # ----------------------------------------------------------------------------
@@ -134,8 +161,8 @@ def write(args):
 
     # Placements
     origin_x, origin_y = options.origin
-    if args.lattice:
-        origins = lattice(options, args.lattice)
+    if args.lattice or args.shifts:
+        origins = placements(options, args)
     else:
         origins = {
             "configured": (origin_x, origin_y),
@@ -199,7 +226,7 @@ def sources(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     names = []
-    for label, origin in lattice(options, args.lattice).items():
+    for label, origin in placements(options, args, configured=False).items():
         power = out / f"{label}.power.toml"
         command = ["python3", "flow/bump_sources.py", "--def", args.def_file, "--out", str(power),
                    "--pitch", f"{options.pitch:g}", "--pad", f"{options.pad:g}",
@@ -210,6 +237,51 @@ def sources(args):
         names.append(str(power))
     (out / "sources.txt").write_text("\n".join(names) + "\n")
     print(f"{len(names)} placements written to {out}")
+
+
+# ----------------------------------------------------------------------------
+# Crossings mode
+# ----------------------------------------------------------------------------
+
+def crossings(args):
+    """Shifts at which a pad overhanging an edge of the die starts or stops
+    covering the outermost strap of a rail wholly, a little to each side,
+    with the other shift on a 10 um lattice over the period."""
+    options = generator_options(power_include(Path(args.config), read_toml(Path(args.config))))
+    units, die, wires = bump_sources.read_def(args.def_file)
+    half_pad = options.pad / 2
+    pitch = options.pitch
+    found = []
+    for rail in bump_sources.RAILS:
+        straps = {layer: [tuple(value / units for value in box) for name, box in wires[rail] if name == layer]
+                  for layer in (bump_sources.CROSS_LAYER, bump_sources.PAD_LAYER)}
+        horizontal = [box for box in straps[bump_sources.CROSS_LAYER] if box[2] - box[0] > box[3] - box[1]]
+        vertical = [box for box in straps[bump_sources.PAD_LAYER] if box[3] - box[1] > box[2] - box[0]]
+        if not horizontal or not vertical:
+            fail(f"{args.def_file}: {rail} has no straps on {bump_sources.CROSS_LAYER} or {bump_sources.PAD_LAYER}")
+        # Pad centre at which the pad's inner edge meets the strap's inner edge
+        edges = {
+            "north": ("y", max(horizontal, key=lambda box: box[3])[1] + half_pad),
+            "south": ("y", min(horizontal, key=lambda box: box[1])[3] - half_pad),
+            "east":  ("x", max(vertical, key=lambda box: box[2])[0] + half_pad),
+            "west":  ("x", min(vertical, key=lambda box: box[0])[2] - half_pad),
+        }
+        for edge, (axis, centre) in edges.items():
+            origin = options.origin[0] if axis == "x" else options.origin[1]
+            found.append((rail, edge, axis, round((centre - origin) % pitch, 3)))
+
+    shifts = []
+    for rail, edge, axis, shift in found:
+        print(f"# {rail} {edge}: pad centre crosses at a {axis} shift of {shift:g} um (mod {pitch:g})", file=sys.stderr)
+        values = [shift, shift + pitch] if axis == "x" else [shift]
+        others = range(0, round(2 * pitch if axis == "y" else pitch), 10)
+        for value in values:
+            for side in (-args.side, args.side):
+                for other in others:
+                    pair = (round(value + side, 3), other) if axis == "x" else (other, round(value + side, 3))
+                    if pair not in shifts:
+                        shifts.append(pair)
+    print(" ".join(f"{x:g},{y:g}" for x, y in shifts))
 
 
 # ----------------------------------------------------------------------------
@@ -312,12 +384,21 @@ def main():
     write_parser.add_argument("--shift", type=float, help="shift in um (default: half the pitch)")
     write_parser.add_argument("--lattice", type=float, help="every shift on a lattice of this step in um, "
                               "over one rail's period (replaces the four placements)")
+    write_parser.add_argument("--shifts", nargs="+", metavar="X,Y", help="the configured placement and these "
+                              "shifts in um (replaces the four placements)")
 
     sources_parser = modes.add_parser("sources", help="feed points of every placement of the lattice only")
     sources_parser.add_argument("--config", required=True, help="configuration that gives pitch, pad and rail")
     sources_parser.add_argument("--def", dest="def_file", required=True, help="DEF of the grid")
     sources_parser.add_argument("--out", required=True, help="folder for the feed point files")
-    sources_parser.add_argument("--lattice", type=float, default=10.0, help="step in um")
+    sources_parser.add_argument("--lattice", type=float, help="step in um (10 if no shifts are given)")
+    sources_parser.add_argument("--shifts", nargs="+", metavar="X,Y", help="these shifts in um (0,0 for the "
+                                "configured placement)")
+
+    crossings_parser = modes.add_parser("crossings", help="shifts on both sides of each edge strap's crossing")
+    crossings_parser.add_argument("--config", required=True, help="configuration that gives pitch, pad and rail")
+    crossings_parser.add_argument("--def", dest="def_file", required=True, help="DEF of the grid")
+    crossings_parser.add_argument("--side", type=float, default=0.05, help="distance from the crossing in um")
 
     list_parser = modes.add_parser("list", help="names of the placements that write set up")
     list_parser.add_argument("--out", required=True, help="folder that write filled")
@@ -330,7 +411,12 @@ def main():
         write(args)
         return 0
     if args.mode == "sources":
+        if not args.shifts and not args.lattice:
+            args.lattice = 10.0
         sources(args)
+        return 0
+    if args.mode == "crossings":
+        crossings(args)
         return 0
     if args.mode == "list":
         manifest = read_manifest(args.out)

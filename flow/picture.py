@@ -8,7 +8,7 @@ import re
 import pya
 
 # Variables from the command line (-rd def=... -rd out=... -rd slots=...
-# -rd crowded=... -rd base=... -rd used=... -rd bank=...)
+# -rd crowded=... -rd base=... -rd used=... -rd bank=... -rd supply=1)
 def_file = globals()["def"]
 out_file = globals()["out"]
 slot_file = globals().get("slots", "")
@@ -16,6 +16,7 @@ crowded_file = globals().get("crowded", "")
 base_file = globals().get("base", "")
 used_file = globals().get("used", "")
 bank_macro = globals().get("bank", "fakeregfile_128x64")
+draw_supply = globals().get("supply", "") == "1"
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -78,6 +79,8 @@ styles = [
     ("patched", "#00b050", "#006030"),
     ("spare",   "#7b2cbf", "#4a1080"),
     ("used",    "#00a0e0", "#005f8a"),
+    ("vdd",     "#e04040", "#b01010"),
+    ("vss",     "#4060e0", "#1030b0"),
 ]
 
 layout = pya.Layout()
@@ -164,6 +167,18 @@ if crowded_file:
             x0, y0, x1, y1 = (round(float(value) * units) for value in match.groups())
             top.shapes(layers["crowded"]).insert(pya.Box(x0, y0, x1, y1))
 
+# M8 and M9 straps of both rails, hatched over the cells
+if draw_supply:
+    import sys
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import bump_sources
+
+    _, _, wires = bump_sources.read_def(def_file)
+    for rail in bump_sources.RAILS:
+        for layer, (x0, y0, x1, y1) in wires.get(rail, []):
+            if layer in ("M8", "M9"):
+                top.shapes(layers[rail.lower()]).insert(pya.Box(x0, y0, x1, y1))
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -179,7 +194,7 @@ for number, (kind, fill, frame) in enumerate(styles):
     node.source = f"{number + 1}/0@1"
     node.fill_color = int(fill[1:], 16)
     node.frame_color = int(frame[1:], 16)
-    node.dither_pattern = {"outline": 1, "crowded": 2}.get(kind, 0)
+    node.dither_pattern = {"outline": 1, "crowded": 2, "vdd": 1, "vss": 1}.get(kind, 0)
     node.width = 1
     view.insert_layer(view.end_layers(), node)
 view.max_hier()

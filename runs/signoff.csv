@@ -62,6 +62,23 @@ yuv_sampler-1.3,setup_slack_ns,0.015932
 yuv_sampler-1.3,synth_cells,19570
 yuv_sampler-1.3,timed_endpoints,19296
 yuv_sampler-1.3,wire_length_um,205246
+yuv_sampler-1.4,bench_id_revision,258
+yuv_sampler-1.4,bench_probe_interval_cycles,6
+yuv_sampler-1.4,bench_probe_latency_cycles,19
+yuv_sampler-1.4,bench_status_fill_idle_edges,3
+yuv_sampler-1.4,bench_status_idle_edges,2
+yuv_sampler-1.4,cell_area_um2,3660.92
+yuv_sampler-1.4,core_area_um2,11064.9
+yuv_sampler-1.4,die_area_um2,12017.7
+yuv_sampler-1.4,excepted_endpoints,0
+yuv_sampler-1.4,exceptions,2
+yuv_sampler-1.4,hold_slack_ns,0.010241
+yuv_sampler-1.4,period_ns,0.8889
+yuv_sampler-1.4,power_mw,68.2856
+yuv_sampler-1.4,setup_slack_ns,0.015932
+yuv_sampler-1.4,synth_cells,19570
+yuv_sampler-1.4,timed_endpoints,19296
+yuv_sampler-1.4,wire_length_um,205246
 yuv_sampler-2.0,bench_id_revision,258
 yuv_sampler-2.0,bench_probe_interval_cycles,6
 yuv_sampler-2.0,bench_probe_latency_cycles,19

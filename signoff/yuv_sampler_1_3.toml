@@ -64,25 +64,25 @@ needs = ["build/eco_1_3/eco_unpad.odb", "build/eco_1_3/base_fillers.txt", "build
 fails = "slack"
 
 # ----------------------------------------------------------------------------
-# Views that integration reads, committed and rebuilt by make views
+# Views of 1.3, committed and rebuilt by make views-1.3
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/yuv_sampler.lef"
-built     = "build/views/yuv_sampler.lef"
+committed = "views/1_3/yuv_sampler.lef"
+built     = "build/eco_1_3/views/yuv_sampler.lef"
 
 [[rebuilt]]
-committed = "views/yuv_sampler_*.lib"
-built     = "build/views/yuv_sampler_*.lib"
+committed = "views/1_3/yuv_sampler_*.lib"
+built     = "build/eco_1_3/views/yuv_sampler_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
+committed = "views/1_3/*.sdc"
+built     = "build/eco_1_3/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/slice_placement.tcl"
-built     = "build/views/slice_placement.tcl"
+committed = "views/1_3/slice_placement.tcl"
+built     = "build/eco_1_3/views/slice_placement.tcl"
 
 [[rebuilt]]
-committed = "views/slice_slots.txt"
-built     = "build/views/slice_slots.txt"
+committed = "views/1_3/slice_slots.txt"
+built     = "build/eco_1_3/views/slice_slots.txt"
