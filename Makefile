@@ -297,10 +297,11 @@ final-checks:
 # the derivatives, the sign-off command on each release's configuration
 # and the own checks. The sign-off runs go side by side, SIGNOFF_SIDE at a
 # time with SIGNOFF_JOBS threads each, and each writes its own log under
-# build/signoff. Each part runs even when one before it fails, and the
+# build/signoff. A run takes up to 4.5 GB, and nine at once ran this
+# machine's 47 GB out of memory, so five go at a time. Each part runs even when one before it fails, and the
 # target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_SIDE ?= 9
-SIGNOFF_JOBS ?= 2
+SIGNOFF_SIDE ?= 5
+SIGNOFF_JOBS ?= 3
 
 signoff:
 	@status=0; \
