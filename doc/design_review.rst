@@ -522,6 +522,68 @@ on it.
          their first or last cell (14 in 3.0)                                 the sample port budget holds at SS
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.12 Release 1.4, the supply of the 1.125 GHz block
+---------------------------------------------------
+
+The plan of 1.4 (edge straps of M8 and M9 on the routed 1.3 database, the
+cause and its windows, what the change keeps, the views that change) was
+reviewed once, after the supply stage had been run on copies of the 1.3
+database for the estimates of its candidates and before the change was
+built as release 1.4 or signed off. R86 to R93 came from that review, R94
+to R96 from reading release 3.1 again, and R97 and R98 from the first
+sign-off of 1.4 and the runs of the second kind of change.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R86   At a shift of (25, 15) um the top row covers 0.48 um of    high      None in M8 and M9, since no strap fits under such a   Sign-off drop at the worst off-lattice shifts
+         the die and the east column 0.38 um, so no strap lies                pad. Supply on M6 and M7 over the upper tier was      (``runs/supply_1_4.rst``, Section 6); the miss
+         under either, and bank 4 stands 47 um from the nearest               tried three ways and kept neither netlist and timing  is listed in signoff/pending
+         feed point: 2.43 % estimated, 2.06 % at sign-off                     nor the drop (R98). Open
+   R87   VDD loses the north row at y shifts from 11.16 to          high      None in M8 and M9: an inner edge strap of VDD would   Own estimate at the crossings of every edge
+         15.48 um, since the north edge strap is VSS; no lattice              reach only 92.48 um, and every edge leaves one rail   strap (``runs/supply_1_4.rst``, Section 6) and
+         point lies there. Estimate 2.48 % at (30, 11.21) um                  with such a window. Open with R86                     sign-off at those within 0.15 points
+   R88   The 5 um lattice hits 128 of 2,640 distinct sets of VDD    medium    Not done: the lattice, the crossings and sign-off of  Listed as a weakness in the record
+         feed points; the drop can only rise when a point is lost,            every shift within 0.15 points were run as planned.
+         so the 400 sets that contain no other would bound every              The enumeration of minimal sets is left for the
+         shift                                                                next change
+   R89   The estimate read 0.11 to 0.37 points above sign-off on    medium    Every shift whose estimate lies within 0.15 points    Sign-off drop runs at those shifts
+         VDD and -0.04 to +0.14 on VSS, so it cannot decide a                 of the limit or over it is signed off, and only
+         shift near the limit                                                 sign-off decides
+   R90   The west edge strap stands 0.5 um from the die edge,       medium    The integration notes give a 0.5 um keep-out of M8    Integration notes, Section 17; a chip-level DRC
+         where the address unit abuts; its own M8 or M9 within                and M9 along every edge of the block. Two samplers    of the abutment was not run here
+         0.5 um of the edge breaks the 1 um rule, and two                     abut at exactly 1 um
+         samplers abut at exactly 1.0 um
+   R91   The 1.4 configuration reads the drop only as configured,   low       A second fault drops an M7 VDD strap and must fail    Sign-off ``faults`` of 1.4; the drop over the
+         and its fault of a dropped signal wire cannot show that              ``frozen``. The drop over the period is the record's  period in ``runs/supply_1_4.rst``
+         the exception for the supply leaves M7 checked                       own runs, as for 3.1
+   R92   The 1.4 goals of 68.5 mW and 13 ps are looser than 1.3's   low       Kept: they are the release's own targets. The 1.4     Sign-off ``goals`` of 1.4
+         68.0 mW and 15 ps, and its area goal was dropped                     figures equal 1.3's (68.29 mW, 3,660.9 um2), and
+                                                                              1.3 keeps its own rows
+   R93   The plan gave the limit as 2 % of 0.63 V, but the drop     low       The documents give the drop against the nominal       Integration notes, Section 16
+         checks divide by the 0.70 V of the power corner                      0.70 V supply (2 % is 14.0 mV), as the sign-off
+                                                                              check reports it
+   R94   The review of 3.1 came after its candidates and first      low       This review came after the candidates' supply stage   This section
+         layout                                                               on copies of the database, before the first build
+                                                                              of 1.4 and any sign-off run of it
+   R95   The release run signed off eight configurations one        medium    ``make signoff`` now runs the sign-off command on     Release run of 1.4 (``runs/release_1_4.rst``)
+         after the other, for 4 h                                             all configurations side by side (SIGNOFF_SIDE,
+                                                                              SIGNOFF_JOBS), each with its own log
+   R96   The views at the root of views/ were those of 1.3, which   medium    They are those of 1.4, [[rebuilt]] in its             ``rebuilt`` of 1.4, ``make views-check``; 1.3's
+         is not signed off                                                    configuration and read back by the views check;       views by ``make views-1.3-check``
+                                                                              1.3's are kept under views/1_3
+   R97   Found by the first sign-off of 1.4: the frozen exception   low       The exception names VSS alone, with that reason,      Sign-off ``frozen`` and ``goals`` of 1.4
+         named VDD, which changed nothing that the check compares,            and the goal allows the two supply nets
+         and VSS changed on M7 (the shorter V7 pads under the
+         narrowed first strap); nets_rerouted counted VDD and VSS
+   R98   Supply on M6 and M7 over the upper tier crosses 426        high      No fix found in this release: an incremental route    ``runs/supply_1_4.rst``, Section 5
+         signal nets. Routed incrementally, the router took up                of the nets, straps fitted between the wires
+         26,000 nets and left 52,324 markers; routed anew, timing             (2.39 %) and a route anew were tried. Open
+         fell to -11.8 ps setup (-17.4 ps with no straps)
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 

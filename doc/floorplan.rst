@@ -1611,3 +1611,48 @@ for them (``TALL31_FAR_PINS`` in the Makefile).
   at y 56 um, beside the gate that takes the ready through the reset and
   the fill enable, 84.6 um from its pin, and ``fill_plane`` reaches its
   register 31.1 um away.
+
+20 Release 1.4, edge straps
+===========================
+
+Release 1.4 changes M8, M9 and the V7 and V8 arrays of the routed 1.3
+database and nothing else (YUV Texture Sampler Specification, Section 15).
+The supply stage reads the die and the straps of both rails by query and
+writes the grid back with an edge strap at each edge, so it applies
+unchanged to the 2.0 database of the same outline.
+
+20.1 Straps
+-----------
+
+The new straps and the straps that make room for them are listed below,
+in um from the die's lower-left corner.
+
+.. table::
+
+   =====  =====  ======================  ==========================================
+   Edge   Rail   New strap               Changed strap of the start
+   =====  =====  ======================  ==========================================
+   North  VSS    M8, y 86.23 to 86.98    none, 1.07 um above the last VDD strap
+   South  VDD    M8, y 0.50 to 1.25      first VSS M8 strap now from y 2.25
+   East   VDD    M9, x 136.13 to 136.88  last VSS M9 strap now to x 135.13
+   West   VDD    M9, x 0.50 to 1.25      first VSS M9 strap now from x 2.25
+   =====  =====  ======================  ==========================================
+
+The straps of the new strap's rail on the crossing layer are drawn out
+over it (23 VSS M9 straps to the north strap, 24 VDD M9 straps to the
+south strap, 14 VDD M8 straps to each of the east and west straps), and
+every crossing of a rail's straps gets a via array of the start's pattern
+sized to the overlap: 434 V7 and 705 V8 arrays. M8 and M9 keep 1 um
+between straps and 0.5 um to the die edge, so two blocks that abut keep
+the 1 um between their straps, and a neighbour must keep its own M8 and
+M9 0.5 um from the shared edge.
+
+20.2 Drop over the array
+------------------------
+
+The windows of pad positions in which a rail loses an overhanging row or
+column are given in ``runs/supply_1_4.rst`` (Section 2). The north strap
+takes the VSS misses of 1.3 at a shift of 10 um in y. Where the top row
+lies beyond the reach of any strap, the drop rests on the rows below and
+stays over the limit at some shifts (YUV Sampler Integration Notes,
+Section 16).

@@ -16,14 +16,17 @@ inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
 
-This document describes release 1.3, a power and area recovery on the
-routed database of release 1.2, which was a change of metal alone on
-release 1.1, itself an engineering change on release 1.0 (Sections 11 to
-13). Release 2.0 is the 1.2 GHz grade of the same function in the same
-slot, with views of its own (Section 14). Every figure is from the release run of 1.3 (``runs/release_1_3.rst``)
-unless another run is named. Figures that rest
-on the banks' typical-only timing view or on the 2.0 mW assumed for each
-bank are marked as estimates.
+This document describes release 1.4, the release of the 1.125 GHz line
+that the chip takes. It is release 1.3, a power and area recovery on the
+routed database of release 1.2, with edge straps added to the top supply
+layers (Section 18). Release 1.2 was a change of metal alone on release
+1.1, itself an engineering change on release 1.0 (Sections 11 to 13).
+Release 2.0 is the 1.2 GHz grade of the same function in the same slot,
+with views of its own (Section 14). Every figure is from the sign-off run
+of 1.4 on the design files of its release (run signoff-1.4-working,
+``runs/supply_1_4.rst``, Section 6) unless another run is named. Figures
+that rest on the banks' typical-only timing view or on the 2.0 mW assumed
+for each bank are marked as estimates.
 
 2 Views
 =======
@@ -31,11 +34,13 @@ bank are marked as estimates.
 2.1 Files
 ---------
 
-Every view is written from the final layout database of release 1.3 by
+Every view is written from the final layout database of release 1.4 by
 ``make views`` into ``build/views``. The views that the top reads for
 placement, timing and constraints are also committed under ``views/``,
 each with a first comment line that names the target that made it, and
-the sign-off run checks that they equal the ones just built. The GDS, the
+the sign-off run checks that they equal the ones just built. Those of
+release 1.3 are kept under ``views/1_3`` (``make views-1.3``) and are
+checked by its own sign-off configuration. The GDS, the
 netlists and the SPEF files stay build results. The files are listed
 below.
 
@@ -114,9 +119,9 @@ cells. The results are listed below.
    ======  =============  ============  ============================================
    Corner  Setup (ps)     Hold (ps)     Other results
    ======  =============  ============  ============================================
-   SS      +53.1          +73.3         604 pins in LEF and Liberty, 0 unconstrained
-   TT      +82.1          +43.5         every net with a driver and a load annotated
-   FF      +98.1          +29.5         GDS agrees with the abstract
+   SS      +52.8          +73.4         604 pins in LEF and Liberty, 0 unconstrained
+   TT      +81.9          +43.6         every net with a driver and a load annotated
+   FF      +98.0          +29.5         GDS agrees with the abstract
    ======  =============  ============  ============================================
 
 The constraints are read back twice. In the top above, the reference pins
@@ -126,7 +131,7 @@ each corner's SPEF, every port except the clocks must have a minimum and
 a maximum delay with a clock and every reference pin must exist, or the
 check fails (it was seen failing on a file with the script's ``source``
 line left in, on a deleted delay and on a renamed pin). The worst slack
-there reads as follows for the functional constraints of 1.3.
+there reads as follows for the functional constraints of 1.4.
 
 .. table::
 
@@ -134,8 +139,8 @@ there reads as follows for the functional constraints of 1.3.
    Corner  Setup (ps)     Hold (ps)
    ======  =============  ============
    SS      +8.9           +36.4
-   TT      +54.8          +22.8
-   FF      +76.4          +10.7
+   TT      +54.6          +22.9
+   FF      +76.3          +10.7
    ======  =============  ============
 
 These are the layout session's own figures on its own extraction, which
@@ -188,9 +193,11 @@ timing views.
 
 VDD and VSS are pins on the block's M9 straps (2 um wide, 6 um pitch for
 each rail), which run north to south over the whole die as given in YUV
-Sampler Floorplan, Section 6. The top joins them from its bumps or its own
-mesh. The block's M8 mesh lies under them and is covered by the
-obstructions.
+Sampler Floorplan, Section 6, with a 0.75 um VDD strap 0.5 um inside the
+east and west edges (Section 18). The top joins them from its bumps or its
+own mesh. The block's M8 mesh lies under them and is covered by the
+obstructions. The block's M8 and M9 come to 0.5 um from every die edge,
+so a neighbour must keep its own M8 and M9 0.5 um from the shared edge.
 
 4 Clocks and resets
 ===================
@@ -305,8 +312,8 @@ and the slack above is what is left of the period.
 
 Hold inside a block reads 4 to 6 ps worse when the chip is timed flat
 than when the block is timed alone. The block's worst hold slack at FF is
-10.2 ps in both modes (sign-off of the release run), so 4.2 ps or more
-remain when the chip is timed flat. The worst port hold at FF is 14.5 ps
+10.2 ps in both modes, so 4.2 ps or more remain when the chip is timed
+flat. The worst port hold at FF is 14.5 ps
 (``aresetn`` to the AXI4-Lite outputs).
 
 7 Power and static IR drop
@@ -315,15 +322,18 @@ remain when the chip is timed flat. The worst port hold at FF is 14.5 ps
 The workload test of the testbench gives 68.3 mW at TT, of which 55.9 mW
 are the ten banks (estimate: the banks' own power is only what their view
 and the 2.0 mW each of the analysis state). The static drop from the bump
-feed points is 1.49 % (10.4 mV) on the worse rail, an estimate for the
-same reason. In a hierarchy the drops of the levels add, so of the 2 %
-that the chip allows on each rail the block takes 1.49 %, and 0.51 %
-(3.6 mV) is left for the package, the bumps and any chip grid above the
-block's M9.
+feed points is 1.47 % (10.3 mV of the 0.70 V nominal supply, of which 2 %
+is 14.0 mV) on the worse rail, an estimate for the same reason. In a
+hierarchy the drops of the levels add, so of the 2 % that the chip allows
+on each rail the block takes 1.47 % with the array as configured, and
+0.53 % (3.7 mV) is left for the package, the bumps and any chip grid
+above the block's M9. Where the array falls elsewhere the block takes up
+to 2.08 % (Section 16).
 
 The analysis assumed 16 um bumps on a 40 um checkerboard, fed at the
-centre of each crossing of a rail's M8 and M9 straps (2 um wide, 6 um
-pitch) that lies wholly under a bump, 1 to 6 points a bump. The
+centre of each crossing of a rail's M8 and M9 straps that lies wholly
+under a bump and on the die, 1 to 6 points a bump
+(``signoff/yuv_sampler_1_4.power.toml``). The
 bump centres, in um from the block's lower left corner, are listed below.
 
 .. table::
@@ -777,8 +787,8 @@ The static drop of every release is signed off with a VDD bump of the
 40 um checkerboard (16 um pads) centred on the die's lower-left corner.
 The chip may place the array elsewhere over the block, and the pads of
 one rail repeat every 80 um in x and 40 um in y. The sign-off drop check
-was therefore run on the final database of 1.2, 2.0, 3.0 and 4.0 at the
-32 shifts of the array on a 10 um lattice over that period, from (0, 0)
+was therefore run on the final database of 1.2 to 1.4, 2.0, 3.0, 3.1
+and 4.0 at the 32 shifts of the array on a 10 um lattice over that period, from (0, 0)
 to (70, 30) um. The worst drop of each rail is listed below against the
 2 % limit, with its shift (the centre of a VDD bump in um from the die's
 lower-left corner), its bank and the count of shifts that miss the limit
@@ -792,6 +802,10 @@ on that rail.
    =======  ====  ========  ===========  ========  ===========
    1.2      VDD   1.86      (20, 20)     4         0
    1.2      VSS   2.16      (70, 10)     4         8
+   1.3      VDD   1.85      (20, 20)     4         0
+   1.3      VSS   2.14      (70, 10)     4         8
+   1.4      VDD   1.75      (70, 20)     2         0
+   1.4      VSS   1.82      (50, 20)     3         0
    2.0      VDD   1.94      (20, 20)     4         0
    2.0      VSS   2.25      (70, 10)     4         8
    3.0      VDD   2.92      (20, 20)     4         14
@@ -802,10 +816,12 @@ on that rail.
    4.0      VSS   2.14      (0, 30)      4         1
    =======  ====  ========  ===========  ========  ===========
 
-Only release 3.1 may take the array at any shift. Releases 1.2 and 2.0 miss
-the limit on VSS at each of the eight shifts of 10 um in y (2.01 to
-2.16 % for 1.2, 2.09 to 2.25 % for 2.0) and meet it at the other 24, so
-the chip must keep the array's rows off a shift of 10 um in y. Release
+Only release 3.1 may take the array at any shift. Releases 1.2, 1.3 and
+2.0 miss the limit on VSS at each of the eight shifts of 10 um in y
+(2.01 to 2.16 % for 1.2, 2.00 to 2.14 % for 1.3, 2.09 to 2.25 % for 2.0)
+and meet it at the other 24, so the chip must keep the array's rows off
+a shift of 10 um in y. Release 1.4 meets the limit at all 32, but not at
+every shift between them (below). Release
 4.0 misses it only at (0, 30) um, on VSS at 2.14 %, and meets it at the
 other 31. Release 3.0 meets the limit at 10 shifts only: (0, 0), (0, 10),
 (0, 30), (20, 10), (30, 0), (30, 10), (40, 0), (40, 10), (60, 10) and
@@ -817,9 +833,27 @@ Shifts between the lattice points were run on 3.1 only, at one shift
 where its edge straps lose a pad (Section 15.5), so for the other releases
 a placement between two passing shifts is not covered.
 
+Release 1.4 was also signed off between the lattice points, at every
+shift whose own estimate lies within 0.15 points of the limit or over it
+(``runs/supply_1_4.rst``, Section 6). Its edge straps feed a pad centred
+up to 6.75 um beyond the die edge, and the north strap is VSS. From a y
+shift of 11.16 um the top row of pads feeds VSS alone, and from 14.23 to
+20 um neither rail, so the east banks of the upper tier draw VDD from
+the row 25 to 35 um below them. Three of the 56 shifts signed off there miss the
+limit, all on VDD: 2.08 % at (30, 11.21) um and 2.06 % at (25, 15) um at
+bank 4, and 2.07 % at (70, 11.21) um at bank 2. The chip must keep
+the array's rows off y shifts from 11.16 to 15.48 um (the VDD pad at the
+die's lower-left corner, modulo 40 um) over every 1.4 instance, or accept
+the drop signed off there. Elsewhere 1.4 meets the limit at every shift
+that was run.
+
 The runs and the drop of every shift are recorded in
-``runs/bump_placements.rst`` (Section 5) and, for 3.0 with the cause of
-its drop and for 3.1, in ``runs/tall_supply.rst``.
+``runs/bump_placements.rst`` (Section 5), for 3.0 with the cause of its
+drop and for 3.1 in ``runs/tall_supply.rst``, and for 1.3 and 1.4 in
+``runs/supply_1_4.rst``.
+
+The limit is 2 % of the 0.70 V nominal supply (14.0 mV), as the sign-off
+check reports it.
 
 
 17 The register-file derivative
@@ -938,3 +972,38 @@ The derivative holds 24,703 placed cells besides the macros, 1,416 of
 them hold cells and 297 spare cells, and 5.7 % of its standard cells are
 SLVT. The top must read the RVT Liberty and layouts of the kit, as for
 1.3.
+
+18 Changes from release 1.3
+===========================
+
+Release 1.4 was made on the routed database of release 1.3 by a change
+of the top supply layers alone (YUV Texture Sampler Specification,
+Section 15). Every cell, signal wire and layer up to M7 of 1.3 stays, as
+the sign-off run checks against the 1.3 DEF, so the function, ID
+(0x59530102), netlist, clock tree, ports, signal pins, pin order and
+outline are those of 1.3. The changes that the top sees are listed below.
+
+.. table::
+
+   ======================  ==========================  ==========================  ==========================================
+   Item                    Release 1.3                 Release 1.4                 Note
+   ======================  ==========================  ==========================  ==========================================
+   Edge straps             none                        0.75 um, 0.5 um inside      VSS on M8 at the north edge, VDD on M8 at
+                                                       each die edge               the south and on M9 at the east and west
+   Supply pins on M9       22 VDD, 23 VSS              24 VDD, 23 VSS              M9 straps drawn out to the edge straps
+   Via arrays V7, V8       434, 653                    434, 705
+   Feed points as          19 VDD, 24 VSS              26 VDD, 29 VSS              ``signoff/yuv_sampler_1_4.power.toml``
+   configured
+   Drop as configured      1.49 % VDD, 1.44 % VSS      1.47 % VDD, 1.40 % VSS      estimate
+   Lattice shifts over     8 (VSS, y shift 10 um)      none                        VDD misses between them (Section 16)
+   2 %
+   Setup slack at SS       +15.9 ps                    +15.9 ps                    coupling to the new straps only
+   Hold slack at FF        +10.2 ps                    +10.2 ps
+   Power at TT             68.29 mW                    68.29 mW                    estimate
+   ======================  ==========================  ==========================  ==========================================
+
+The top must keep its own M8 and M9 0.5 um from the block's edges (Section
+3.2). A top built on the 1.3 views takes the 1.4 views, whose abstract
+has the new supply pins and whose timing arcs differ from those of 1.3 by
+the coupling of the signal wires under the new straps. The views of 1.3
+stay under ``views/1_3``.

@@ -12,18 +12,20 @@ YUV Sampler Releases
 The ``yuv_sampler`` block is the footprint-assembly texture sampler of one
 texture unit, hardened as one flat ASAP7 block with ten SRAM banks. It is
 routed, streamed to GDS and handed off in four product lines. The
-1.125 GHz line holds releases 1.0 to 1.3, release 2.0 is the 1.2 GHz
+1.125 GHz line holds releases 1.0 to 1.4, release 2.0 is the 1.2 GHz
 grade, releases 3.0 and 3.1 are the tall derivative, and release 4.0 is
 the register-file derivative, whose banks are each built from two 64-word
 macros.
 
 The repository holds the frozen design of release 1.0 and, under
-``eco/``, the changes of releases 1.1, 1.2 and 1.3. Release 1.1 adds an
+``eco/``, the changes of releases 1.1 to 1.4. Release 1.1 adds an
 ID register and spare cells by an engineering change on the routed 1.0
 database. Release 1.2 adds a STATUS register and revision 1.2 by a change
 of metal alone on the spare cells of 1.1. Release 1.3 recovers power and
 area on the routed 1.2 database by removing hold cells by cause and by
-threshold voltage moves, with the function unchanged. Release 2.0 is the
+threshold voltage moves, with the function unchanged. Release 1.4 adds
+edge straps to M8 and M9 of the routed 1.3 database, so that a bump pad
+overhanging an edge of the die feeds its rail. Release 2.0 is the
 1.2 RTL laid out anew at 833.3 ps from synthesis on, in the outline, pins
 and bank placement of 1.2 (``grade/1200``). Release 3.0 is the 1.2 RTL at
 888.9 ps laid out anew in a tall outline of 1:1.6 with its own floorplan,
@@ -34,7 +36,7 @@ the bump array (``tall_3_1/``). Release 4.0 is the
 1.2 RTL with the bank wrapper of ``rf64/`` at 888.9 ps, laid out anew in
 a core of 153.792 x 96.12 um with twenty macros and its own floorplan,
 pins, grid, feed points, spare centres and tree. ``make signoff`` builds
-and signs off all eight.
+and signs off all nine, side by side.
 
 2 Releases
 ==========
@@ -48,8 +50,8 @@ configuration.
 
 From release 1.2 on, one checkout builds every release. Release 1.0 is
 built from the frozen sources, 1.1 and 1.2 from their patches under
-``eco/`` on copies of them, and 1.3 by its stages alone, each on the
-database of the release before it. Releases 2.0 and 3.0 are built from
+``eco/`` on copies of them, and 1.3 and 1.4 by their stages alone, each
+on the database of the release before it. Releases 2.0 and 3.0 are built from
 the 1.2 copy by layouts of their own (``grade/1200``, ``tall/``), and 4.0
 from a copy of it with its own bank (``rf64/``).
 
@@ -195,7 +197,15 @@ The make targets are listed below. Build results go to ``build/``.
    ``make synth``                  synthesis of the frozen sources
    ``make layout``                 the layout of the frozen design through detailed placement
    ``make layout-final``           a fresh layout to GDS
-   ``make eco-final``              releases 1.1, 1.2 and 1.3 on copies of the sources (Section 3.1)
+   ``make eco-final``              releases 1.1 to 1.4 on copies of the sources (Section 3.1)
+   ``make eco-1.4``                release 1.4 under ``build/eco_1_4``
+   ``make views-1.3``              the views of 1.3 under ``build/eco_1_3/views``
+   ``make views-1.3-check``        their read-back
+   ``make supply14-candidate``     one set of edge straps on a copy of the 1.3 database
+                                   (``SUPPLY_EDGES``), with the own drop estimate at 128 shifts
+   ``make bank14-candidate``       straps on M6 and M7 over the upper banks on a copy of the 1.4
+                                   supply stage, with the estimate and, with ``BANK_REROUTE=1``,
+                                   every signal routed anew
    ``make grade-2.0``              the 1.2 GHz grade under ``build/grade_2_0``
    ``make views``                  the hand-off views of the final database
    ``make views-check``            the read-back of those views
@@ -238,7 +248,9 @@ The make targets are listed below. Build results go to ``build/``.
    ``make tall31-views-check``     their read-back
    ``make tall31-candidate``       one candidate of its tier and grid comparison through the tree,
                                    with the own drop estimate at the 32 placements
-   ``make ir-lattice``             the own drop estimate of a database at the 32 placements
+   ``make ir-lattice``             the own drop estimate of a database at the 32 placements, or on
+                                   another lattice (``LATTICE_STEP``) or at listed shifts
+                                   (``LATTICE_SHIFTS``)
    ``make rf64-4.0``               the register-file derivative under ``build/rf64_4_0``
    ``make rf64-views``             its hand-off views
    ``make rf64-views-check``       their read-back
@@ -247,10 +259,12 @@ The make targets are listed below. Build results go to ``build/``.
    ``make rf64-sources-check``     its sources against those of 1.2
    ``make bank-bench``             the 4.0 bank against the 1.2 bank on every cycle
    ``make bump-placements``        the sign-off drop at four placements of the bump array, with
-                                   ``BUMP_CONFIG`` and ``BUMP_DEF``
+                                   ``BUMP_CONFIG`` and ``BUMP_DEF``, or on a lattice
+                                   (``BUMP_LATTICE``) or at listed shifts (``BUMP_SHIFTS``)
    ``make hold-trace``             the bank input hold of a stage database
    ``make signoff``                every result rebuilt from the committed files, the sign-off
-                                   command run on each release's configuration, and the own checks
+                                   command run on each release's configuration, side by side
+                                   (``SIGNOFF_SIDE``, ``SIGNOFF_JOBS``), and the own checks
    ==============================  ==================================================================
 
 4 Sign-off
@@ -291,8 +305,10 @@ grade unchanged, 4.0 those of the 64-word derivative
 ----------------------
 
 The table below gives each target of the requirements against the figure
-measured on the final database of the 1.3 release run (clean clone of
-commit c900320, ``runs/release_1_3.rst``).
+measured on the final database of the 1.4 release run (clean clone of
+main, design commit e014f01, ``runs/release_1_4.rst``). Release 1.4 has
+the cells, wires and timing of 1.3, whose release run gave the same
+figures but for the drop.
 
 .. table::
 
@@ -315,8 +331,9 @@ commit c900320, ``runs/release_1_3.rst``).
                                     um2
    Layers                           M1-M7 signal,       M2-M7 signal and        sign-off ``routing``, floorplan
                                     M8-M9 power         clock, M8-M9 mesh       check
-   Static IR drop                   2 % per rail        1.49 % (estimate)       sign-off ``ir`` at 68.3 mW
-                                                                                (workload, TT)
+   Static IR drop                   2 % per rail        1.47 % (estimate),      sign-off ``ir`` at 68.3 mW
+                                                        1.82 % at 32 shifts,    (workload, TT); bump-lattice-1.4
+                                                        2.08 % between them     and bump-band-1.4 (missed)
    Slice placement                  95 % within 2 um    100 % (320 of 320)      ``checks/slice_placement.py`` on
                                                                                 the final DEF
    Scan                             16 balanced chains  16 of 270 or 271 flops  ``make scan-shift``, every chain
@@ -346,6 +363,22 @@ same run.
 In the same run the block holds 23,653 placed cells (1,541 of them hold
 cells and 297 spare cells, 21 of which release 1.2 wired in) and ten banks
 in a die of 137.376 x 87.480 um.
+
+The goals of release 1.4 are listed below against release 1.3.
+
+.. table::
+
+   ==========================  ==========  ==============  ==========  ===========================
+   Figure                      1.3         Target          1.4         Source
+   ==========================  ==========  ==============  ==========  ===========================
+   Drop at 32 lattice shifts   2.14 %      2 %             1.82 %      bump-lattice-1.3 and 1.4
+   Drop between them           not run     2 %             2.08 %      bump-band-1.4, missed
+   Setup slack (SS)            +15.9 ps    13 ps           +15.9 ps    sign-off ``goals``
+   Hold slack (FF)             +10.2 ps    6 ps            +10.2 ps    sign-off ``goals``
+   Power (TT, workload)        68.29 mW    68.5 mW         68.29 mW    sign-off ``goals``
+   Cells changed               n/a         0               0           sign-off ``frozen``
+   M8 and M9 supply pins       45          n/a             47          views check
+   ==========================  ==========  ==============  ==========  ===========================
 
 5.2 The 1.2 GHz grade
 ---------------------

@@ -768,3 +768,42 @@ the mesh. The mesh ends at the north and east core edges in a pair of
 that a pad of either rail centred up to 2.9 um beyond the die edge feeds
 its rail. The feed points are derived from the final grid as for 3.0
 (Section 12.4).
+
+15 Release 1.4, supply of the 1.125 GHz block
+=============================================
+
+Release 1.4 is the routed database of release 1.3 with a change of M8 and
+M9 alone, so that a pad of the bump array that overhangs an edge of the
+die still feeds its rail wherever the array falls. The function, ID,
+netlist, cells, signal wires, clock tree, ports, pins, pin order and
+outline are those of 1.3, and the target is 2 % per rail at each of the
+32 shifts of the array on a 10 um lattice over one rail's period and at
+the shifts between them where a pad starts or stops covering an edge
+strap.
+
+15.1 Edge straps
+----------------
+
+The mesh of 1.3 ends at each edge in a 2 um strap of one rail, so a pad
+of the other rail that covers only the last few um of the die covers no
+strap of its own. At a shift of 10 um in y this takes the top row's VSS
+pads away and the drop of VSS reaches 2.14 %. Each edge of 1.4 carries a
+0.75 um strap of the other rail, 0.5 um inside the die edge and at least
+1 um from the next strap, and the straps of that rail on the crossing
+layer are drawn out over it. A pad then feeds the new strap's rail while
+its centre lies up to 6.75 um beyond the die edge. The outermost strap of
+the start is narrowed where the 1 um space needs it (the first VSS straps
+of M8 and M9 to 1.91 um, the last VSS strap of M9 to 0.966 um). The
+supply pins are the M9 straps, 24 of VDD and 23 of VSS.
+
+15.2 What the grid cannot reach
+-------------------------------
+
+A pad centred more than 6.75 um beyond an edge covers no strap that the
+layout deck allows, and at each edge only the new strap's rail gains. At
+y shifts from 11.16 to 15.48 um the top row feeds VSS alone, and from
+14.23 um on neither rail, so the upper tier's east banks are then fed
+from the row 25 to 35 um below them. The drop there stays over the limit
+in 1.4 (YUV Sampler Integration Notes, Section 16), and supply on M6 and
+M7 over the upper tier does not fit beside the signal wires of 1.3
+without routing them anew, which 1.3's timing does not survive.

@@ -146,6 +146,22 @@ folder.
    ci-3.1                 3fb85a8   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_1.rst``
    release-3.1            5806ddb   sign-off    +21.6   0          +12.9     0         0      6,455       ``release_3_1.rst``
    ci-3.1-final           b2ceab7   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_3_1.rst``
+   bump-lattice-1.3       3af10f4   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   ir-lattice-1.3         3af10f4   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   ir-shares-1.3          3af10f4   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   supply-candidates-1.4  (none)    ECO         n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   bank-candidates-1.4    (none)    ECO         n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   bank-incremental-1.4   (none)    route       n/a     n/a        n/a       6,027     n/a     n/a         ``supply_1_4.rst``
+   bank-fit-1.4           (none)    ECO         n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   bank-reroute-1.4       (none)    route       -11.8   -82.1      -9.7      0         0      6,470       ``supply_1_4.rst``
+   reroute-control-1.4    (none)    route       -17.4   -309.8     -1.2      0         0      6,470       ``supply_1_4.rst``
+   signoff-1.4-first      (none)    sign-off    +15.9   0          +10.2     0         0      6,470       ``supply_1_4.rst``
+   signoff-1.4-working    e014f01   sign-off    +15.9   0          +10.2     0         0      6,470       ``supply_1_4.rst``
+   bump-worst-1.4         e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   ir-crossings-1.4       e014f01   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   bump-lattice-1.4       e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   bump-band-1.4          e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   supply-2.0-planning    e014f01   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -312,3 +328,19 @@ whose ``drc`` found 18 markers of the M7 width rule. The
 signoff-3.1-working run was the sign-off of the committed design in the
 working copy, and bump-lattice-3.1 and ir-lattice-3.1 the sign-off drop
 and the own estimate of that database at the 32 placements.
+
+The bump-lattice-1.3, ir-lattice-1.3 and ir-shares-1.3 runs were the
+sign-off drop, the own estimate at 128 shifts and the layer shares of
+the 1.3 final database. The supply-candidates-1.4 runs were the supply
+stage with three sets of edges on copies of the 1.3 database, each with
+the estimate at 128 shifts, and bank-candidates-1.4 the straps on M6 and
+M7 over the upper tier, drawn without routing, for the estimate. The
+bank-incremental-1.4 run routed the 426 crossed nets incrementally and
+stopped with 52,324 markers (its overflow is the global router's), the
+bank-fit-1.4 run cut the straps between the signal wires, and
+bank-reroute-1.4 routed every signal anew around the straps, with
+reroute-control-1.4 the same route with no straps; their slack is the
+stage's own extraction. The signoff-1.4 runs, bump-worst-1.4,
+bump-lattice-1.4 and bump-band-1.4 signed off 1.4 and its drop over the
+bump array, and ir-crossings-1.4 estimated the drop at the shifts where a
+pad starts or stops covering an edge strap.
