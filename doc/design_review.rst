@@ -570,7 +570,9 @@ sign-off of 1.4 and the runs of the second kind of change.
                                                                               of 1.4 and any sign-off run of it
    R95   The release run signed off eight configurations one        medium    ``make signoff`` now runs the sign-off command on     Release run of 1.4 (``runs/release_1_4.rst``)
          after the other, for 4 h                                             all configurations side by side (SIGNOFF_SIDE,
-                                                                              SIGNOFF_JOBS), each with its own log
+                                                                              SIGNOFF_JOBS), each with its own log. Nine at once
+                                                                              ran out of memory in the release run, so five go
+                                                                              at a time; that was not run
    R96   The views at the root of views/ were those of 1.3, which   medium    They are those of 1.4, [[rebuilt]] in its             ``rebuilt`` of 1.4, ``make views-check``; 1.3's
          is not signed off                                                    configuration and read back by the views check;       views by ``make views-1.3-check``
                                                                               1.3's are kept under views/1_3

@@ -22,9 +22,8 @@ routed database of release 1.2, with edge straps added to the top supply
 layers (Section 18). Release 1.2 was a change of metal alone on release
 1.1, itself an engineering change on release 1.0 (Sections 11 to 13).
 Release 2.0 is the 1.2 GHz grade of the same function in the same slot,
-with views of its own (Section 14). Every figure is from the sign-off run
-of 1.4 on the design files of its release (run signoff-1.4-working,
-``runs/supply_1_4.rst``, Section 6) unless another run is named. Figures
+with views of its own (Section 14). Every figure is from the release run
+of 1.4 (``runs/release_1_4.rst``) unless another run is named. Figures
 that rest on the banks' typical-only timing view or on the 2.0 mW assumed
 for each bank are marked as estimates.
 
