@@ -77,6 +77,12 @@ The releases are listed below.
                                                                       registers and gates, 68.29 mW and 3,660.9 um2.
                                                                       Not signed off, since the power and cell area
                                                                       goals are missed.
+   1.4      e014f01        a6eac9f        ``runs/release_1_4.rst``    edge straps of M8 and M9 on the 1.3 database,
+                                                                      0.5 um inside each die edge, so that a pad
+                                                                      overhanging an edge feeds its rail; 2 % met at
+                                                                      the 32 lattice shifts of the bump array, missed
+                                                                      at three shifts between them (2.08 % at worst,
+                                                                      pending). Views at the root of ``views/``
    2.0      7c81aa8        c68fcce        ``runs/release_2_0.rst``    the 1.2 GHz grade, the 1.2 RTL laid out anew
                                                                       at 833.3 ps in the 1.2 slot, with 71.56 mW,
                                                                       3,702.7 um2, 1,586 hold cells and 5.7 % SLVT
