@@ -166,6 +166,7 @@ time was not run.
 
 ``.ci/run`` with an empty HOME on a clean clone of commit 5ce60c6 passed
 in 558 s (9 min 18 s, run ci-1.4), while the reruns, the ``--release``
-bar and the own checks of the release run shared the machine. The
-commits after it add this record, the run table, the README and the
-releases table only.
+bar and the own checks of the release run shared the machine. On a clean
+clone of 7310d1d, which adds this record, the run table, the README and
+the releases table only, it passed in 499 s (8 min 19 s) with the
+machine idle (run ci-1.4-final).

@@ -164,6 +164,7 @@ folder.
    supply-2.0-planning    e014f01   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
    release-1.4            e014f01   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_4.rst``
    ci-1.4                 5ce60c6   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
+   ci-1.4-final           7310d1d   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
