@@ -162,6 +162,7 @@ folder.
    bump-lattice-1.4       e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
    bump-band-1.4          e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
    supply-2.0-planning    e014f01   estimate    n/a     n/a        n/a       n/a       n/a    n/a         ``supply_1_4.rst``
+   release-1.4-killed     e014f01   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
    release-1.4            e014f01   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_4.rst``
    ci-1.4                 5ce60c6   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
    ci-1.4-final           7310d1d   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
@@ -346,4 +347,6 @@ reroute-control-1.4 the same route with no straps; their slack is the
 stage's own extraction. The signoff-1.4 runs, bump-worst-1.4,
 bump-lattice-1.4 and bump-band-1.4 signed off 1.4 and its drop over the
 bump array, and ir-crossings-1.4 estimated the drop at the shifts where a
-pad starts or stops covering an edge strap.
+pad starts or stops covering an edge strap. The release-1.4-killed runs were the
+sign-off runs of 1.1, 3.1 and 4.0 in the release run, killed for want of
+memory with nine runs side by side, and run again in the same clone.
