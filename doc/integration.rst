@@ -217,8 +217,13 @@ The block has two clocks, listed below.
    =========  ==========  ================================================
 
 Every transfer between the two clocks is timed as a synchronous path, so
-the divider at the top must keep ``aclk``'s rising edges on ``clk``'s. In
-scan shift mode both pins are driven in phase at 200 MHz.
+the divider at the top must keep ``aclk``'s rising edges on every other
+one of ``clk``'s. The power manager stops and restarts both clocks
+together, ahead of the divider, and after a restart ``aclk``'s rising
+edges again fall on every other ``clk`` edge. Stopping one clock alone is
+not supported. YUV Sampler Ports and Registers, Section 6.5, gives the
+sequence that empties the block first. In scan shift mode both pins are
+driven in phase at 200 MHz.
 
 4.2 Insertion delay
 -------------------

@@ -23,7 +23,10 @@ domain's reset input (``rst_n`` for probe, fill and sample, ``aresetn`` for
 AXI4-Lite). ``probe_ready`` is also gated by the SAMPLER_EN bit and
 ``fill_ready`` by the FILL_EN bit. No other logic lies between a register
 and an output port. A master may present valid at any time, and must hold
-its payload stable while valid is high and ready is low.
+its payload stable while valid is high and ready is low. On the probe and
+fill ports valid may also fall before ready is high, and no transfer then
+takes place. The AXI4-Lite port keeps the AXI rule that valid stays high
+until its transfer completes.
 
 2 Clocks, resets and scan
 =========================
@@ -56,8 +59,12 @@ fill or sample transfer completes at a reset edge or while the reset is
 held.
 
 The minimum length of the core reset is one ``clk`` cycle (``rst_n`` low at
-one edge). This clears every core register, including those behind clock
-gates, because each gate's enable includes the reset.
+one edge). That edge clears every valid, ready, count, pointer and credit
+register of the core and the banks' read and write enables. Data registers
+keep their contents, so ``sample_y``, ``sample_cb``, ``sample_cr`` and
+``sample_tag`` are unknown from power-up until the first sample and keep
+the last sample after a core reset. The sample payload is defined only
+while ``sample_valid`` is high.
 
 A fill accepted two or more edges before the reset edge has been written to
 its banks by the reset edge and is kept. A fill accepted at the edge just
@@ -135,9 +142,10 @@ west edge.
 
 Every value of every field is legal. The queue holds four probes.
 ``probe_ready`` is high when the queue has a free entry, SAMPLER_EN is set
-and ``rst_n`` is high. At acceptance each probe takes a copy of both plane
-layouts (base, row count and skew) and of LUMA_EN and CHROMA_EN, and it
-uses that copy to the end.
+and ``rst_n`` is high. SAMPLER_EN gates acceptance only, so probes already
+accepted complete and return their samples whatever its value. At
+acceptance each probe takes a copy of both plane layouts (base, row count
+and skew) and of LUMA_EN and CHROMA_EN, and it uses that copy to the end.
 
 4 Fill port
 ===========
@@ -159,12 +167,13 @@ is clocked by ``clk`` and placed on the north edge.
                                  [64k+63:64k]
    ================  ===  =====  =====================================================
 
-``fill_ready`` is high when FILL_EN is set and ``rst_n`` is high; the fill
-path takes one fill on every edge. At acceptance the fill takes a copy of
-its plane's base, row count and skew. Word w of row r of plane p is written
-to bank (w + 5 r' + skew_p) mod 10 at address base_p + r', where
-r' = r mod rows_p. The four words are written at the second edge after the
-fill's acceptance edge.
+``fill_ready`` is high when FILL_EN is set and ``rst_n`` is high, and the
+fill path takes one fill on every edge. FILL_EN gates acceptance only, so
+fills already accepted are written whatever its value. At acceptance the
+fill takes a copy of its plane's base, row count and skew. Word w of row r
+of plane p is written to bank (w + 5 r' + skew_p) mod 10 at address
+base_p + r', where r' = r mod rows_p. The four words are written at the
+second edge after the fill's acceptance edge.
 
 5 Sample port
 =============
@@ -309,7 +318,9 @@ follows.
    Layout write while fills are in flight      Fills use the layout copied at acceptance
    Fill and probe on one SRAM word             A probe sees every fill accepted at its own
                                                acceptance edge or earlier; a fill accepted
-                                               later may or may not be seen, word by word
+                                               later may or may not be seen, read by read,
+                                               and a later read of a word never sees an
+                                               older fill than an earlier read of it
    Two fills of one SRAM word                  The later fill's data is kept
    SRAM read and write of one word at one      The read returns the old word
    edge
@@ -373,4 +384,11 @@ and does not hold FILL_IDLE at 0 after it. A register reset changes
 neither bit. STATUS can be read at the first ``aclk`` edge after a register
 reset ends, as any register can. Before the first core reset after
 power-up the core registers, and so both bits, are undefined.
+
+A read covers nothing accepted at or after its own edge, so a power
+manager that stops the clocks on a read of 3 alone can strand a probe
+accepted at that edge. The sequence for stopping the clocks is to clear
+SAMPLER_EN and FILL_EN, read STATUS after that write's response until it
+reads 3, stop both clocks, and set the two bits again after the clocks
+restart.
 

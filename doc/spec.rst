@@ -127,8 +127,11 @@ is the same for all of a probe's row pairs and only the addresses step.
 A fill is written two edges after its acceptance. A probe reads its first
 row pair three edges after its acceptance, and later if it waits in the
 queue, so it sees every fill accepted at its own acceptance edge or before.
-A fill accepted later may or may not be seen, word by word. An SRAM read
-and write of one word at one edge return the old word.
+A fill accepted later may or may not be seen, read by read, and a later
+read of a word never sees an older fill than an earlier read of the same
+word. A probe reads a word more than once when a plane has fewer rows than
+the footprint or planes overlap. An SRAM read and write of one word at one
+edge return the old word.
 
 4 Pipeline
 ==========
@@ -171,10 +174,14 @@ issue without a gap, one every six cycles.
 The pipeline never stalls after issue. The sequencer starts a probe only
 while it holds a credit for an output queue entry. A credit is taken at
 setup and returned in the cycle after the sample leaves the queue, so with
-``sample_ready`` high a credit is held from edge 1 to edge 21. The credits
-needed for one probe every six cycles are ceil((19 + 2) / 6) = 4, which also
-covers a return path of up to three more cycles. The output queue has four
-entries and the probe queue four.
+``sample_ready`` high a credit is held from edge 1 to edge 21. A probe is
+set up at the first edge at which it heads the probe queue, at least six
+edges after the previous setup, while a credit is held before that edge.
+With a sample taken at edge s, its credit returns at edge s + 1 and serves a
+setup at edge s + 2 at the earliest. The credits needed for one probe every
+six cycles are ceil((19 + 2) / 6) = 4, which also covers a return path of up
+to three more cycles. The output queue has four entries and the probe queue
+four.
 
 4.3 Sequencer loop
 ------------------
