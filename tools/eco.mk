@@ -324,11 +324,13 @@ eco-clean:
 # Views of release 1.3
 # ----------------------------------------------------------------------------
 
-# The views at the root of views/ are those of 1.4. Those of 1.3 are built
-# from its final database into its own folder and kept under views/1_3.
+# The views at the root of views/ are those of 1.5, and the constraint
+# views of 1.4 on the same database are kept under views/1_4. Those of 1.3
+# are built from its final database into its own folder and kept under
+# views/1_3.
 .PHONY: views-1.3 views-1.3-check
 views-1.3: $(ECO_1_3_DIR)/final.gds
-	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views
+	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views VIEWS_PHASE= VIEWS_BEFORE=
 
 views-1.3-check: views-1.3
-	$(MAKE) --no-print-directory views-check FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views
+	$(MAKE) --no-print-directory views-check FINAL_DIR=$(ECO_1_3_DIR) VIEWS_DIR=$(ECO_1_3_DIR)/views VIEWS_PHASE= VIEWS_BEFORE=

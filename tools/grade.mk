@@ -17,7 +17,7 @@ GRADE_VIEWS := $(GRADE_DIR)/views
 # left the netlist out would lay out the 1.0 netlist in the grade's folder.
 grade_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_FLOW) LAYOUT_NETLIST=$(GRADE_DIR)/synth/yuv_sampler.v \
                LAYOUT_SDC=$(GRADE_SDC) LAYOUT_CTS_START=spares FINAL_DIR=$(GRADE_DIR) VIEWS_DIR=$(GRADE_VIEWS) \
-               VIEW_PERIODS="833.3 1666.6"
+               VIEW_PERIODS="833.3 1666.6" VIEWS_PHASE=constraints/clock_phase.sdc VIEWS_BEFORE=2_0
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -61,7 +61,8 @@ RF64_ARRANGEMENT ?=
 rf64_layout = BANK_ARRANGEMENT=$(RF64_ARRANGEMENT) $(MAKE) --no-print-directory LAYOUT_DIR=$(1) \
               LAYOUT_NETLIST=$(RF64_NETLIST) LAYOUT_SDC=$(RF64_SDC) LAYOUT_CTS_START=spares \
               LAYOUT_CORE="$(RF64_CORE)" LAYOUT_STAGES=$(RF64_SRC) FINAL_DIR=$(RF64_DIR) VIEWS_DIR=$(RF64_VIEWS) \
-              BANK_MACRO=$(RF64_MACRO) VIEWS_BANKS=20 VIEW_PERIODS="888.9 1777.8"
+              BANK_MACRO=$(RF64_MACRO) VIEWS_BANKS=20 VIEW_PERIODS="888.9 1777.8" \
+              VIEWS_PHASE=constraints/clock_phase.sdc VIEWS_BEFORE=4_0
 
 # ----------------------------------------------------------------------------
 # Spare stage

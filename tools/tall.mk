@@ -27,7 +27,7 @@ TALL_ARRANGEMENT ?=
 tall_layout = BANK_ARRANGEMENT=$(TALL_ARRANGEMENT) $(MAKE) --no-print-directory LAYOUT_DIR=$(1) \
               LAYOUT_NETLIST=$(TALL_NETLIST) LAYOUT_SDC=$(TALL_SDC) LAYOUT_CTS_START=spares \
               LAYOUT_CORE="$(TALL_CORE)" LAYOUT_STAGES=$(TALL_SRC) FINAL_DIR=$(TALL_DIR) VIEWS_DIR=$(TALL_VIEWS) \
-              VIEW_PERIODS="888.9 1777.8"
+              VIEW_PERIODS="888.9 1777.8" VIEWS_PHASE= VIEWS_BEFORE=
 
 # ----------------------------------------------------------------------------
 # Spare stage

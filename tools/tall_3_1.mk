@@ -28,7 +28,8 @@ tall31_layout = PIN_DEF=$(TALL31_PIN_DEF) TIER_DROP=$(TALL31_TIER_DROP) BAND_SPA
                 $(MAKE) --no-print-directory LAYOUT_DIR=$(1) \
                 LAYOUT_NETLIST=$(TALL_NETLIST) LAYOUT_SDC=$(TALL_SDC) LAYOUT_CTS_START=spares \
                 LAYOUT_CORE="$(TALL_CORE)" LAYOUT_STAGES="$(TALL31_STAGES)" FINAL_DIR=$(TALL31_DIR) \
-                VIEWS_DIR=$(TALL31_VIEWS) VIEW_PERIODS="888.9 1777.8"
+                VIEWS_DIR=$(TALL31_VIEWS) VIEW_PERIODS="888.9 1777.8" VIEWS_PHASE=constraints/clock_phase.sdc \
+                VIEWS_BEFORE=3_1
 
 # ----------------------------------------------------------------------------
 # Stages of the sub-make
