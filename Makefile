@@ -7,17 +7,25 @@ BUILD   := build
 CONFIG  := signoff/yuv_sampler.toml
 CONFIGS := signoff/yuv_sampler.toml signoff/yuv_sampler_1_1.toml signoff/yuv_sampler_1_2.toml \
            signoff/yuv_sampler_1_3.toml signoff/yuv_sampler_1_4.toml signoff/yuv_sampler_2_0.toml \
-           signoff/yuv_sampler_3_0.toml signoff/yuv_sampler_3_1.toml signoff/yuv_sampler_4_0.toml
-LATEST  := signoff/yuv_sampler_1_4.toml
+           signoff/yuv_sampler_3_0.toml signoff/yuv_sampler_3_1.toml signoff/yuv_sampler_4_0.toml \
+           signoff/yuv_sampler_1_5.toml signoff/yuv_sampler_2_1.toml signoff/yuv_sampler_3_2.toml \
+           signoff/yuv_sampler_4_1.toml
+LATEST  := signoff/yuv_sampler_1_5.toml
 SIGNOFF := signoff
 JOBS    ?= 6
 
 LAYOUT_DIR ?= build/flow
 FINAL_DIR  ?= build/eco_1_4
 
+# Release 1.5 is the 1.4 database timed with the phase tolerance between
+# the clocks, so its views carry it and those of 1.4 keep their own
+# constraints beside them.
+VIEWS_PHASE  ?= constraints/clock_phase.sdc
+VIEWS_BEFORE ?= 1_4
+
 .PHONY: all ci model-check bench mutants early grade-early tall-early tall31-early rf64-early derivative-early \
         rf64-sources-check floorplan-check \
-        slice-check vt-check equivalence final-checks level-checks release-defs cones-1.2 drc-windows signoff clean
+        slice-check vt-check equivalence final-checks level-checks release-defs cones-1.2 drc-windows drc-windows-1.3 drc-windows-1.4 signoff clean
 .DELETE_ON_ERROR:
 
 all: layout
@@ -197,6 +205,20 @@ drc-windows-1.3: $(ECO_1_3_DIR)/final.odb
 	echo "$$(grep -c '^not checked' $(ECO_1_3_DIR)/reports/drc_windows.txt) cells not checked, listed in $(ECO_1_3_DIR)/reports/drc_windows.txt"; \
 	exit $$status
 
+# The supply change of 1.4 is the difference of the 1.3 and 1.4 GDS files
+# on M7 to M9 and V7 and V8; 1.5 draws the same windows from the same GDS.
+# The parts that no window held are listed in drc_windows.txt.
+DRC_DIRS_1_4 ?= $(BUILD)/signoff/yuv_sampler-1.5/drc
+drc-windows-1.4: $(ECO_1_3_DIR)/final.gds $(ECO_1_4_DIR)/final.gds
+	@mkdir -p $(ECO_1_4_DIR)/reports
+	$(PYTHON_EXE) checks/drc_windows.py --drc $(DRC_DIRS_1_4) --start-gds $(ECO_1_3_DIR)/final.gds \
+	  --final-gds $(ECO_1_4_DIR)/final.gds --layers M7=70 V7=75 M8=80 V8=85 M9=90 \
+	  > $(ECO_1_4_DIR)/reports/drc_windows.txt; status=$$?; \
+	grep -v '^not checked' $(ECO_1_4_DIR)/reports/drc_windows.txt; \
+	grep '^not checked: M' $(ECO_1_4_DIR)/reports/drc_windows.txt; \
+	echo "$$(grep -c '^not checked' $(ECO_1_4_DIR)/reports/drc_windows.txt) pieces not checked, listed in $(ECO_1_4_DIR)/reports/drc_windows.txt"; \
+	exit $$status
+
 # The 1.2 final netlist against the 1.1 one, cone by cone: only the three
 # read registers that the metal change patched may differ, in function or
 # in form. With the 1.1 equivalence proof this covers the registers that
@@ -219,8 +241,8 @@ RF64_FAR_PINS := 'scan_*' 'fill_*' probe_valid probe_ready 'probe_chroma_x[1]' '
 TALL31_FAR_PINS := 'scan_*' 'sample_*' fill_ready fill_plane
 
 # Each release's own checks, the power breakdown of 1.2 to 1.4, 2.0, 3.0,
-# 3.1 and 4.0, and the views of 1.3, 1.4, the 1.2 GHz grade and the
-# derivatives
+# 3.1 and 4.0, the views of 1.3 to 1.5, the 1.2 GHz grade and the
+# derivatives, and the slack between the clocks of 1.5, 2.1, 3.2 and 4.1
 final-checks:
 	@status=0; \
 	$(MAKE) release-defs || status=1; \
@@ -289,11 +311,18 @@ final-checks:
 	  POWER_LIMITS=signoff/yuv_sampler_rf64.limits.toml \
 	  || status=1; \
 	$(MAKE) rf64-views-check || status=1; \
+	echo "checks: releases 1.5, 2.1, 3.2 and 4.1"; \
+	$(MAKE) crossing-report FINAL_DIR=$(ECO_1_4_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-1.5/parasitics || status=1; \
+	$(MAKE) crossing-report FINAL_DIR=$(GRADE_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-2.1/parasitics \
+	  CROSSING_SDC_func="$(GRADE_SDC) constraints/clock_phase.sdc" || status=1; \
+	$(MAKE) crossing-report FINAL_DIR=$(TALL31_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-3.2/parasitics || status=1; \
+	$(MAKE) crossing-report FINAL_DIR=$(RF64_DIR) SPEF_DIR=$(BUILD)/signoff/yuv_sampler-4.1/parasitics \
+	  BANK_MACRO=$(RF64_MACRO) || status=1; \
 	exit $$status
 
 # Every level from the committed files: release 1.0 to GDS, the changes of
 # 1.1 to 1.4 on the databases before them, the 1.2 GHz grade and the
-# derivatives from synthesis to GDS, the views of 1.3, 1.4, the grade and
+# derivatives from synthesis to GDS, the views of 1.3 to 1.5, the grade and
 # the derivatives, the sign-off command on each release's configuration
 # and the own checks. The sign-off runs go side by side, SIGNOFF_SIDE at a
 # time with SIGNOFF_JOBS threads each, and each writes its own log under

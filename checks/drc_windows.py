@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# drc_windows.py    Layout deck windows that cover a change's cells
+# drc_windows.py    Layout deck windows that cover a change
 # ============================================================================
 
 import argparse
@@ -38,12 +38,82 @@ def holds(window, x, y, size):
     return False
 
 
+# A change of metal alone is the difference of two GDS files on the named
+# layers. A part of it counts as checked where a window's GDS holds a shape
+# of that layer over it.
+def layer_region(layout, number):
+    index = layout.find_layer(number, 0)
+    if index is None:
+        return db.Region()
+    return db.Region(layout.top_cell().begin_shapes_rec(index))
+
+
+def shapes_main(args):
+    start = db.Layout()
+    start.read(args.start_gds)
+    final = db.Layout()
+    final.read(args.final_gds)
+    if start.dbu != final.dbu:
+        raise SystemExit("drc_windows: the two GDS files have different database units")
+    changes = {}
+    for name, number in (pair.split("=") for pair in args.layers):
+        changed = layer_region(final, int(number)) ^ layer_region(start, int(number))
+        changes[name] = (int(number), changed.merged())
+    area = {name: region.area() * final.dbu ** 2 for name, (_, region) in changes.items()}
+    if sum(area.values()) == 0:
+        print("drc_windows: the two GDS files do not differ on the named layers")
+        return 1
+
+    status = 0
+    for folder in args.drc:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")),
+                       key=lambda path: int(re.sub(r"\D", "", os.path.basename(path)) or 0))
+        if not paths:
+            print(f"no window GDS in {folder}")
+            return 1
+        covered = {name: db.Region() for name in changes}
+        holding = set()
+        for path in paths:
+            window = db.Layout()
+            window.read(path)
+            if window.dbu != final.dbu:
+                raise SystemExit(f"drc_windows: {path} has other database units")
+            for name, (number, region) in changes.items():
+                inside = region & layer_region(window, number)
+                if not inside.is_empty():
+                    covered[name] += inside
+                    holding.add(os.path.basename(path)[:-4])
+        print(f"{folder}: {len(paths)} windows, {len(holding)} of them hold part of the change: "
+              + " ".join(sorted(holding, key=lambda name: int(re.sub(r"\D", "", name)))))
+        for name, (number, region) in changes.items():
+            checked = covered[name].merged()
+            left = region - checked
+            print(f"{name:4s} changed {area[name]:10.2f} um2, inside a window {checked.area() * final.dbu ** 2:10.2f} um2, "
+                  f"outside {left.area() * final.dbu ** 2:10.2f} um2 in {left.count()} pieces")
+            for polygon in left.each():
+                box = polygon.bbox()
+                print(f"not checked: {name} ({box.left * final.dbu:.3f}, {box.bottom * final.dbu:.3f}) "
+                      f"to ({box.right * final.dbu:.3f}, {box.top * final.dbu:.3f})")
+            if not left.is_empty():
+                status = 1
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", nargs="+", required=True, help="drc folders of sign-off runs, one a draw")
-    parser.add_argument("--cells", required=True, help="cells of the change: name, cell, x, y per line")
+    parser.add_argument("--cells", help="cells of the change: name, cell, x, y per line")
     parser.add_argument("--size", type=float, default=0.2, help="um above and right of a cell's origin to look for")
+    parser.add_argument("--start-gds", help="GDS before a change of metal alone")
+    parser.add_argument("--final-gds", help="GDS after it")
+    parser.add_argument("--layers", nargs="+", default=[], help="NAME=GDS_LAYER of the change, for example M8=80")
     args = parser.parse_args()
+    if args.start_gds or args.final_gds:
+        if not (args.start_gds and args.final_gds and args.layers):
+            parser.error("--start-gds, --final-gds and --layers go together")
+        return shapes_main(args)
+    if not args.cells:
+        parser.error("--cells or the GDS pair is needed")
 
     cells = []
     with open(args.cells) as handle:

@@ -119,8 +119,8 @@ committed = "views/yuv_sampler_*.lib"
 built     = "build/views/yuv_sampler_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
+committed = "views/1_4/*.sdc"
+built     = "build/views/1_4/*.sdc"
 
 [[rebuilt]]
 committed = "views/slice_placement.tcl"

@@ -88,8 +88,8 @@ committed = "views/1200/yuv_sampler_*.lib"
 built     = "build/grade_2_0/views/yuv_sampler_*.lib"
 
 [[rebuilt]]
-committed = "views/1200/*.sdc"
-built     = "build/grade_2_0/views/*.sdc"
+committed = "views/1200/2_0/*.sdc"
+built     = "build/grade_2_0/views/2_0/*.sdc"
 
 [[rebuilt]]
 committed = "views/1200/slice_placement.tcl"

@@ -104,8 +104,8 @@ committed = "views/tall_3_1/yuv_sampler_*.lib"
 built     = "build/tall_3_1/views/yuv_sampler_*.lib"
 
 [[rebuilt]]
-committed = "views/tall_3_1/*.sdc"
-built     = "build/tall_3_1/views/*.sdc"
+committed = "views/tall_3_1/3_1/*.sdc"
+built     = "build/tall_3_1/views/3_1/*.sdc"
 
 [[rebuilt]]
 committed = "views/tall_3_1/slice_placement.tcl"

@@ -118,8 +118,8 @@ committed = "views/rf64/yuv_sampler_*.lib"
 built     = "build/rf64_4_0/views/yuv_sampler_*.lib"
 
 [[rebuilt]]
-committed = "views/rf64/*.sdc"
-built     = "build/rf64_4_0/views/*.sdc"
+committed = "views/rf64/4_0/*.sdc"
+built     = "build/rf64_4_0/views/4_0/*.sdc"
 
 [[rebuilt]]
 committed = "views/rf64/slice_placement.tcl"
