@@ -79,6 +79,23 @@ yuv_sampler-1.4,setup_slack_ns,0.015932
 yuv_sampler-1.4,synth_cells,19570
 yuv_sampler-1.4,timed_endpoints,19296
 yuv_sampler-1.4,wire_length_um,205246
+yuv_sampler-1.5,bench_id_revision,258
+yuv_sampler-1.5,bench_probe_interval_cycles,6
+yuv_sampler-1.5,bench_probe_latency_cycles,19
+yuv_sampler-1.5,bench_status_fill_idle_edges,3
+yuv_sampler-1.5,bench_status_idle_edges,2
+yuv_sampler-1.5,cell_area_um2,3660.92
+yuv_sampler-1.5,core_area_um2,11064.9
+yuv_sampler-1.5,die_area_um2,12017.7
+yuv_sampler-1.5,excepted_endpoints,0
+yuv_sampler-1.5,exceptions,2
+yuv_sampler-1.5,hold_slack_ns,0.010241
+yuv_sampler-1.5,period_ns,0.8889
+yuv_sampler-1.5,power_mw,68.2856
+yuv_sampler-1.5,setup_slack_ns,0.015932
+yuv_sampler-1.5,synth_cells,19570
+yuv_sampler-1.5,timed_endpoints,19296
+yuv_sampler-1.5,wire_length_um,205246
 yuv_sampler-2.0,bench_id_revision,258
 yuv_sampler-2.0,bench_probe_interval_cycles,6
 yuv_sampler-2.0,bench_probe_latency_cycles,19
@@ -96,6 +113,23 @@ yuv_sampler-2.0,setup_slack_ns,0.013287
 yuv_sampler-2.0,synth_cells,19954
 yuv_sampler-2.0,timed_endpoints,19296
 yuv_sampler-2.0,wire_length_um,203956
+yuv_sampler-2.1,bench_id_revision,258
+yuv_sampler-2.1,bench_probe_interval_cycles,6
+yuv_sampler-2.1,bench_probe_latency_cycles,19
+yuv_sampler-2.1,bench_status_fill_idle_edges,3
+yuv_sampler-2.1,bench_status_idle_edges,2
+yuv_sampler-2.1,cell_area_um2,3702.68
+yuv_sampler-2.1,core_area_um2,11064.9
+yuv_sampler-2.1,die_area_um2,12017.7
+yuv_sampler-2.1,excepted_endpoints,0
+yuv_sampler-2.1,exceptions,2
+yuv_sampler-2.1,hold_slack_ns,0.006966
+yuv_sampler-2.1,period_ns,0.8333
+yuv_sampler-2.1,power_mw,71.5594
+yuv_sampler-2.1,setup_slack_ns,0.013287
+yuv_sampler-2.1,synth_cells,19954
+yuv_sampler-2.1,timed_endpoints,19296
+yuv_sampler-2.1,wire_length_um,203956
 yuv_sampler-3.0,bench_id_revision,258
 yuv_sampler-3.0,bench_probe_interval_cycles,6
 yuv_sampler-3.0,bench_probe_latency_cycles,19
@@ -130,6 +164,23 @@ yuv_sampler-3.1,setup_slack_ns,0.021586
 yuv_sampler-3.1,synth_cells,19665
 yuv_sampler-3.1,timed_endpoints,19296
 yuv_sampler-3.1,wire_length_um,196663
+yuv_sampler-3.2,bench_id_revision,258
+yuv_sampler-3.2,bench_probe_interval_cycles,6
+yuv_sampler-3.2,bench_probe_latency_cycles,19
+yuv_sampler-3.2,bench_status_fill_idle_edges,3
+yuv_sampler-3.2,bench_status_idle_edges,2
+yuv_sampler-3.2,cell_area_um2,3645.73
+yuv_sampler-3.2,core_area_um2,11018.3
+yuv_sampler-3.2,die_area_um2,11969.1
+yuv_sampler-3.2,excepted_endpoints,0
+yuv_sampler-3.2,exceptions,2
+yuv_sampler-3.2,hold_slack_ns,0.006519
+yuv_sampler-3.2,period_ns,0.8889
+yuv_sampler-3.2,power_mw,67.7527
+yuv_sampler-3.2,setup_slack_ns,0.021586
+yuv_sampler-3.2,synth_cells,19665
+yuv_sampler-3.2,timed_endpoints,19296
+yuv_sampler-3.2,wire_length_um,196663
 yuv_sampler-4.0,bench_id_revision,258
 yuv_sampler-4.0,bench_probe_interval_cycles,6
 yuv_sampler-4.0,bench_probe_latency_cycles,19
@@ -147,3 +198,20 @@ yuv_sampler-4.0,setup_slack_ns,0.014769
 yuv_sampler-4.0,synth_cells,20041
 yuv_sampler-4.0,timed_endpoints,20896
 yuv_sampler-4.0,wire_length_um,255166
+yuv_sampler-4.1,bench_id_revision,258
+yuv_sampler-4.1,bench_probe_interval_cycles,6
+yuv_sampler-4.1,bench_probe_latency_cycles,19
+yuv_sampler-4.1,bench_status_fill_idle_edges,3
+yuv_sampler-4.1,bench_status_idle_edges,2
+yuv_sampler-4.1,cell_area_um2,3808.89
+yuv_sampler-4.1,core_area_um2,14782.5
+yuv_sampler-4.1,die_area_um2,15880.8
+yuv_sampler-4.1,excepted_endpoints,0
+yuv_sampler-4.1,exceptions,2
+yuv_sampler-4.1,hold_slack_ns,0.009578
+yuv_sampler-4.1,period_ns,0.8889
+yuv_sampler-4.1,power_mw,75.1303
+yuv_sampler-4.1,setup_slack_ns,0.014769
+yuv_sampler-4.1,synth_cells,20041
+yuv_sampler-4.1,timed_endpoints,20896
+yuv_sampler-4.1,wire_length_um,255166
