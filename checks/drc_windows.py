@@ -39,8 +39,8 @@ def holds(window, x, y, size):
 
 
 # A change of metal alone is the difference of two GDS files on the named
-# layers. A part of it counts as checked where a window's GDS holds a shape
-# of that layer over it.
+# layers. A part that it added counts as checked where a window's GDS holds
+# a shape of that layer over it.
 def layer_region(layout, number):
     index = layout.find_layer(number, 0)
     if index is None:
@@ -55,16 +55,25 @@ def shapes_main(args):
     final.read(args.final_gds)
     if start.dbu != final.dbu:
         raise SystemExit("drc_windows: the two GDS files have different database units")
+    # Metal that the change took away is in no window's GDS, so only what
+    # it added is looked for there; the removed parts are counted apart.
     changes = {}
+    removed = {}
     for name, number in (pair.split("=") for pair in args.layers):
-        changed = layer_region(final, int(number)) ^ layer_region(start, int(number))
-        changes[name] = (int(number), changed.merged())
+        before = layer_region(start, int(number))
+        after = layer_region(final, int(number))
+        changes[name] = (int(number), (after - before).merged())
+        removed[name] = (before - after).merged()
     area = {name: region.area() * final.dbu ** 2 for name, (_, region) in changes.items()}
-    if sum(area.values()) == 0:
+    removed_area = {name: region.area() * final.dbu ** 2 for name, region in removed.items()}
+    if sum(area.values()) + sum(removed_area.values()) == 0:
         print("drc_windows: the two GDS files do not differ on the named layers")
         return 1
+    for name in changes:
+        print(f"{name:4s} added {area[name]:10.2f} um2, removed {removed_area[name]:10.2f} um2 "
+              f"in {removed[name].count()} pieces")
 
-    status = 0
+    union = {name: db.Region() for name in changes}
     for folder in args.drc:
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")),
                        key=lambda path: int(re.sub(r"\D", "", os.path.basename(path)) or 0))
@@ -83,19 +92,25 @@ def shapes_main(args):
                 if not inside.is_empty():
                     covered[name] += inside
                     holding.add(os.path.basename(path)[:-4])
-        print(f"{folder}: {len(paths)} windows, {len(holding)} of them hold part of the change: "
-              + " ".join(sorted(holding, key=lambda name: int(re.sub(r"\D", "", name)))))
+        print(f"{folder}: {len(paths)} windows, {len(holding)} of them hold part of the change")
         for name, (number, region) in changes.items():
             checked = covered[name].merged()
-            left = region - checked
-            print(f"{name:4s} changed {area[name]:10.2f} um2, inside a window {checked.area() * final.dbu ** 2:10.2f} um2, "
-                  f"outside {left.area() * final.dbu ** 2:10.2f} um2 in {left.count()} pieces")
-            for polygon in left.each():
-                box = polygon.bbox()
-                print(f"not checked: {name} ({box.left * final.dbu:.3f}, {box.bottom * final.dbu:.3f}) "
-                      f"to ({box.right * final.dbu:.3f}, {box.top * final.dbu:.3f})")
-            if not left.is_empty():
-                status = 1
+            union[name] += checked
+            print(f"  {name:4s} added {area[name]:10.2f} um2, inside a window {checked.area() * final.dbu ** 2:10.2f} um2")
+
+    status = 0
+    print(f"All draws:")
+    for name, (number, region) in changes.items():
+        checked = union[name].merged()
+        left = region - checked
+        print(f"  {name:4s} added {area[name]:10.2f} um2, inside a window {checked.area() * final.dbu ** 2:10.2f} um2, "
+              f"outside {left.area() * final.dbu ** 2:10.2f} um2 in {left.count()} pieces")
+        for polygon in left.each():
+            box = polygon.bbox()
+            print(f"not checked: {name} ({box.left * final.dbu:.3f}, {box.bottom * final.dbu:.3f}) "
+                  f"to ({box.right * final.dbu:.3f}, {box.top * final.dbu:.3f})")
+        if not left.is_empty():
+            status = 1
     return status
 
 

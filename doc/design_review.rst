@@ -586,6 +586,46 @@ sign-off of 1.4 and the runs of the second kind of change.
          fell to -11.8 ps setup (-17.4 ps with no straps)
    ====  =========================================================  ========  ====================================================  =================================================
 
+1.13 Releases 1.5, 2.1, 3.2 and 4.1, the phase of the two clocks
+-----------------------------------------------------------------
+
+The plan of these releases (a tolerance of 20 ps between the ``clk`` and
+``aclk`` pins in both directions, timed as an uncertainty between the two
+clocks, on the databases of 1.4, 2.0, 3.1 and 4.0 unchanged) was reviewed
+once, with the crossing slack of the four databases from the flow's own
+extraction, while their first sign-off runs were in progress and before
+their results were read. R99 is the fault that started the change, and
+R100 to R105 came from the review.
+
+.. table::
+
+   ====  =========================================================  ========  ====================================================  =================================================
+   ID    Failing case                                               Severity  Fix or reason                                         Covered by
+   ====  =========================================================  ========  ====================================================  =================================================
+   R99   Sign-off timed the paths between the clocks with the pins  high      ``constraints/clock_phase.sdc`` adds 20 ps to the     Sign-off ``slack`` of 1.5, 2.1, 3.2 and 4.1;
+         in phase, while the spine rule puts ``aclk`` up to 9.7 ps            uncertainty between the clocks in both directions     ``make crossing-report``
+         after ``clk`` at FF in 1.4 (12.2 ps in 3.1), more than               and modes, and the four releases are signed off with
+         the 8 ps of hold uncertainty                                         it
+   R100  The tolerance binds the chip, but the timing views hold    high      Integration notes, Section 4.3, state the rule on     Integration notes, Section 4.3 (no run)
+         no check between the clock pins and the notes told the               the pin arrivals and the chip's own check at SS and
+         chip only to advance each clock by its mean                          FF with its on-chip variation
+   R101  Advances that equal the means at FF put the 3.1 pins       medium    The rule is stated on the pin arrivals at every       Integration notes, Section 4.3; the place of the
+         about 18 ps apart at SS if the spine scales like the                 corner, so the chip checks both corners. What is      divider is not bounded
+         block's trees (1.9 ps left)                                          left for the spine is given only where the advances
+                                                                              equal the means
+   R102  At 20 ps the 2.0 hold between the clocks read 7.6 ps by    medium    Kept at 20 ps, which the offsets need. With the       Sign-off ``goals`` of the four releases
+         the flow's extraction, 1.6 ps over the 6 ps goal, with no            sign-off parasitics the worst is 8.2 ps in 2.1 and
+         fallback                                                             6.6 ps in 3.2, over the goal of every release, so
+                                                                              the fallback of hold cells by a change of the layout
+                                                                              was not needed
+   R103  The constraints drive both clock pins through a cell, so   low       The report gives the arrival behind each clock pin,   ``make crossing-report``
+         the pins are in phase only if both drivers are                       and the two differ by 0.07 ps or less in the four
+   R104  One fault that widens both directions cannot show that     low       Two faults, each widening the hold of one direction   Sign-off ``faults`` of the four releases
+         each direction is timed                                              to 60 ps
+   R105  The list of paths from ``aclk`` to ``clk`` left out        low       The report counts the endpoints by register group,    ``make crossing-report``; integration notes,
+         ``probe_ready`` and the probe queue's accept loads                   and the notes list them, 149 in 1.5                   Section 4.3
+   ====  =========================================================  ========  ====================================================  =================================================
+
 2 Notes
 =======
 

@@ -16,14 +16,21 @@ inside. It is built for 1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V,
 its clocks from a spine balanced to its insertion delay, and times it
 through its Liberty views at three corners.
 
-This document describes release 1.4, the release of the 1.125 GHz line
-that the chip takes. It is release 1.3, a power and area recovery on the
-routed database of release 1.2, with edge straps added to the top supply
-layers (Section 18). Release 1.2 was a change of metal alone on release
-1.1, itself an engineering change on release 1.0 (Sections 11 to 13).
-Release 2.0 is the 1.2 GHz grade of the same function in the same slot,
-with views of its own (Section 14). Every figure is from the release run
-of 1.4 (``runs/release_1_4.rst``) unless another run is named. Figures
+This document describes release 1.5, the release of the 1.125 GHz line
+that the chip takes. It is the routed database of release 1.4, unchanged,
+signed off with a phase tolerance of 20 ps between the two clock pins
+(Sections 4.3 and 19). Release 1.4 is release 1.3, a power and area
+recovery on the routed database of release 1.2, with edge straps added to
+the top supply layers (Section 18). Release 1.2 was a change of metal
+alone on release 1.1, itself an engineering change on release 1.0
+(Sections 11 to 13). Release 2.1 is the 1.2 GHz grade of the same function
+in the same slot, with views of its own (Section 14), and releases 3.2
+and 4.1 are the tall and register-file derivatives (Sections 15 and 17),
+each signed off with the same tolerance on the database of the release
+before. Every figure of the layout is from the release run of 1.4
+(``runs/release_1_4.rst``), whose database 1.5 is, and every figure of
+the timing between the clocks from the release run of 1.5
+(``runs/release_1_5.rst``), unless another run is named. Figures
 that rest on the banks' typical-only timing view or on the 2.0 mW assumed
 for each bank are marked as estimates.
 
@@ -33,13 +40,15 @@ for each bank are marked as estimates.
 2.1 Files
 ---------
 
-Every view is written from the final layout database of release 1.4 by
+Every view is written from the final layout database of release 1.5 by
 ``make views`` into ``build/views``. The views that the top reads for
 placement, timing and constraints are also committed under ``views/``,
 each with a first comment line that names the target that made it, and
-the sign-off run checks that they equal the ones just built. Those of
-release 1.3 are kept under ``views/1_3`` (``make views-1.3``) and are
-checked by its own sign-off configuration. The GDS, the
+the sign-off run checks that they equal the ones just built. Release 1.4
+has the same views but for the constraints, whose own files without the
+phase tolerance are kept under ``views/1_4``. Those of release 1.3 are
+kept under ``views/1_3`` (``make views-1.3``). Each is checked by its own
+sign-off configuration. The GDS, the
 netlists and the SPEF files stay build results. The files are listed
 below.
 
@@ -97,9 +106,12 @@ writer, with every line resolved. The block's sign-off constraints count
 each port delay from the mean arrival of the built tree through a script
 of the sign-off installation. In the hand-off files each port delay
 instead names its clock and the register clock pin that stands at that
-mean (``-reference_pin``), so the top needs no such script. The clocks are
-written ideal, as in the source constraints, and the case analysis on
-``scan_en`` that only sign-off applies is left out.
+mean (``-reference_pin``), so the top needs no such script. The
+uncertainty between the two clocks of Section 4.3 is written for each pair
+of edges. The timing model is written from ``func.sdc`` alone, since it
+holds no path between the clocks. The clocks are written ideal, as in the
+source constraints, and the case analysis on ``scan_en`` that only
+sign-off applies is left out.
 
 2.3 Read-back
 -------------
@@ -130,7 +142,8 @@ each corner's SPEF, every port except the clocks must have a minimum and
 a maximum delay with a clock and every reference pin must exist, or the
 check fails (it was seen failing on a file with the script's ``source``
 line left in, on a deleted delay and on a renamed pin). The worst slack
-there reads as follows for the functional constraints of 1.4.
+there reads as follows for the functional constraints of 1.5, the same
+as for those of 1.4.
 
 .. table::
 
@@ -213,17 +226,17 @@ The block has two clocks, listed below.
    =========  ==========  ================================================
    ``clk``    888.9 ps    core clock
    ``aclk``   1777.8 ps   ``clk`` divided by two outside the block, in
-                          phase with it
+                          phase with it within 20 ps at the pins
    =========  ==========  ================================================
 
 Every transfer between the two clocks is timed as a synchronous path, so
 the divider at the top must keep ``aclk``'s rising edges on every other
-one of ``clk``'s. The power manager stops and restarts both clocks
+one of ``clk``'s, within the phase tolerance of Section 4.3. The power manager stops and restarts both clocks
 together, ahead of the divider, and after a restart ``aclk``'s rising
 edges again fall on every other ``clk`` edge. Stopping one clock alone is
 not supported. YUV Sampler Ports and Registers, Section 6.5, gives the
 sequence that empties the block first. In scan shift mode both pins are
-driven in phase at 200 MHz.
+driven at 200 MHz, with the same tolerance.
 
 4.2 Insertion delay
 -------------------
@@ -257,7 +270,74 @@ both clocks, against the targets of 350 ps and 80 ps. The banks are
 clocked 183.0 to 188.2 ps after the pin (release 1.2, same tree) at SS,
 ahead of their input registers on purpose.
 
-4.3 Resets
+4.3 Phase of the two clocks
+---------------------------
+
+The block supports ``aclk`` up to 20 ps before or after ``clk`` at its
+pins, at every corner and in both modes. Its constraints time every
+transfer between the clocks with that tolerance on top of the common
+uncertainty (50 ps of setup and 28 ps of hold between the clocks, against
+30 ps and 8 ps within each, ``constraints/clock_phase.sdc``), and the
+hand-off constraints carry the same lines. The driving cells of the
+sign-off constraints bring both clocks to their first cell at the same
+time, so the tolerance counts from pins in phase.
+
+With each clock advanced by its own mean of Section 4.2, ``aclk`` reaches
+its pin later than ``clk`` by the difference of the two means, plus
+whatever mismatch the spine itself has between the two clock nets. The
+table below gives that difference (``aclk`` minus ``clk``) for each
+release that a chip takes, and the part of the tolerance that is left for
+the spine where the advances equal the means.
+
+.. table::
+
+   ======  ===========  ===========  ===========  ===========  ==============
+   Corner  1.5 (ps)     2.1 (ps)     3.2 (ps)     4.1 (ps)     Left for the
+                                                               spine (ps)
+   ======  ===========  ===========  ===========  ===========  ==============
+   SS      -3.4         +8.5         -8.9         +1.6         11.1
+   TT      -7.1         +1.8         -10.8        -2.9         9.2
+   FF      -9.7         -2.3         -12.2        -5.7         7.8
+   ======  ===========  ===========  ===========  ===========  ==============
+
+A spine's delays do not scale between corners as the block's trees do, so
+advances that equal the means at one corner differ from them at another.
+The chip must therefore check the rule at SS and at FF with its own
+on-chip variation: the arrival of ``aclk`` at the block's pin minus that
+of ``clk`` at its pin, early against late in both orders, must lie within
+20 ps either way. The timing views hold no check between the two clock
+pins, so a top that is timed with them does not see the paths between the
+clocks, and this check is the chip's only one of them. Sign-off times
+them at SS and FF. The worst slack of these paths in each direction, with
+the tolerance, is listed below (``make crossing-report`` on the final
+database with the sign-off parasitics, run CROSSING_RUN).
+
+.. table::
+
+   =======  ==============  ==============  ==============  ==============
+   Release  ``clk`` to      ``clk`` to      ``aclk`` to     ``aclk`` to
+            ``aclk``,       ``aclk``,       ``clk``,        ``clk``,
+            setup SS (ps)   hold FF (ps)    setup SS (ps)   hold FF (ps)
+   =======  ==============  ==============  ==============  ==============
+   1.5      +201.2          +21.6           +87.8           +11.0
+   2.1      +160.1          +23.8           +23.1           +8.2
+   3.2      +218.3          +19.2           +99.3           +6.6
+   4.1      +205.5          +19.9           +55.5           +9.6
+   =======  ==============  ==============  ==============  ==============
+
+The figures are those of the functional mode, and the scan shift mode
+reads the same or more. In 1.5, three paths end in ``aclk`` registers
+from ``clk``, at the two STATUS bits of the read data register and at one
+scan input of the register block. 149 end in ``clk`` registers or outputs
+from ``aclk``: the probe queue entries' copies of the layout and enable
+bits (121), the fill register's copy of the layout (14), the probe
+queue's count, pointer and ready registers (6) and entry clock gates (4),
+the fill register's valid and clock gate (2), and the ``probe_ready`` and
+``fill_ready`` outputs. The worst hold at FF lies on a probe queue entry
+in every release, and is least in 3.2.
+
+
+4.4 Resets
 ----------
 
 Both resets are synchronous and active low. ``rst_n`` is sampled by
@@ -358,7 +438,8 @@ from a DEF for any pitch and origin).
 
 The block has 16 scan chains of 270 or 271 flops, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` as the shift enable and both clock pins
-driven in phase at 200 MHz while shifting. Every flop passes its inverted
+driven at 200 MHz while shifting, in phase within the tolerance of
+Section 4.3. Every flop passes its inverted
 output to the next, so each stage inverts. One chain crosses from ``aclk``
 to ``clk`` through a lockup latch. The order of every chain is written to
 ``scan_chains.txt`` in the flow's build folder, and the scan shift
@@ -527,7 +608,9 @@ working run byte for byte.
 
 The grade's views are written by ``make grade-views`` into
 ``build/grade_2_0/views``, with the same files and names as Section 2.1,
-and the ones that the top reads are committed under ``views/1200``. The
+and the ones that the top reads are committed under ``views/1200``. They
+are those of release 2.1, whose constraints carry the phase tolerance of
+Section 4.3, and the constraints of 2.0 stay under ``views/1200/2_0``. The
 cell is ``yuv_sampler`` in both grades, so a top loads the views of one
 grade only. The grade's ``func.sdc`` holds its own clocks and budgets, and
 its ``shift.sdc`` is that of the 1.125 GHz grade. The read-back of
@@ -749,7 +832,9 @@ name, layer, position and order) and outline equal those of 3.0, which
 the sign-off run checks against the 3.0 DEF, so a chip laid out around
 3.0 takes 3.1 without change. Its views are written by ``make
 tall31-views`` into ``build/tall_3_1/views`` and the ones that the top
-reads are committed under ``views/tall_3_1``. The cell is ``yuv_sampler``.
+reads are committed under ``views/tall_3_1``. They are those of release
+3.2, whose constraints carry the phase tolerance of Section 4.3, and the
+constraints of 3.1 stay under ``views/tall_3_1/3_1``. The cell is ``yuv_sampler``.
 Both bank tiers stand 16.2 um lower, M6 and M7 carry a fifth of each layer
 for each rail, and the M8 and M9 mesh ends at the north and east edges in
 a pair of narrow straps, one of each rail (YUV Sampler Floorplan, Section
@@ -849,7 +934,8 @@ bank 4, and 2.07 % at (70, 11.21) um at bank 2. The chip must keep
 the array's rows off y shifts from 11.16 to 15.48 um (the VDD pad at the
 die's lower-left corner, modulo 40 um) over every 1.4 instance, or accept
 the drop signed off there. Elsewhere 1.4 meets the limit at every shift
-that was run.
+that was run. Releases 1.5, 2.1, 3.2 and 4.1 are the layouts of 1.4, 2.0,
+3.1 and 4.0, and their drop is the same at every shift.
 
 The runs and the drop of every shift are recorded in
 ``runs/bump_placements.rst`` (Section 5), for 3.0 with the cause of its
@@ -903,7 +989,9 @@ straps over the whole die, as in Section 4.
 
 The derivative's views are written by ``make rf64-views`` into
 ``build/rf64_4_0/views`` and the ones that the top reads are committed
-under ``views/rf64``. The read-back of Section 2.3 passes on them with
+under ``views/rf64``. They are those of release 4.1, whose constraints
+carry the phase tolerance of Section 4.3, and the constraints of 4.0 stay
+under ``views/rf64/4_0``. The read-back of Section 2.3 passes on them with
 these results (macro top, and the functional constraints on the block's
 netlist).
 
@@ -1011,3 +1099,41 @@ The top must keep its own M8 and M9 0.5 um from the block's edges (Section
 has the new supply pins and whose timing arcs differ from those of 1.3 by
 the coupling of the signal wires under the new straps. The views of 1.3
 stay under ``views/1_3``.
+
+19 Changes from releases 1.4, 2.0, 3.1 and 4.0
+==============================================
+
+Releases 1.5, 2.1, 3.2 and 4.1 are the routed databases of releases 1.4,
+2.0, 3.1 and 4.0 without any change, signed off with the phase tolerance
+between the clock pins of Section 4.3. Their GDS, abstract, netlists,
+timing models, slice placement files and SPEF equal those of the
+releases before. The changes that the top sees are listed below, each
+figure with the sign-off parasitics of the release run of 1.5.
+
+.. table::
+
+   ==============================  ==============================  ==============================  ==========================================
+   Item                            1.4, 2.0, 3.1, 4.0              1.5, 2.1, 3.2, 4.1              Note
+   ==============================  ==============================  ==============================  ==========================================
+   Phase of ``aclk`` at its pin    in phase with ``clk``           within 20 ps of ``clk`` either  Section 4.3
+                                                                   way
+   Uncertainty between the clocks  30 ps setup, 8 ps hold          50 ps setup, 28 ps hold         within each clock 30 ps and 8 ps as before
+   Worst hold from ``aclk`` to     +31.0, +28.2, +26.6, +29.6 ps   +11.0, +8.2, +6.6, +9.6 ps      1.5, 2.1, 3.2, 4.1 and the releases before
+   ``clk``, FF
+   Worst hold from ``clk`` to      +41.6, +43.8, +39.2, +39.9 ps   +21.6, +23.8, +19.2, +19.9 ps
+   ``aclk``, FF
+   Worst hold of the block, FF     +10.2, +7.0, +12.9, +9.7 ps     +10.2, +7.0, +6.5, +9.6 ps      sign-off
+   Worst setup of the block, SS    +15.9, +13.3, +21.6, +14.8 ps   the same                        sign-off
+   ``func.sdc``, ``shift.sdc``     no uncertainty between the      16 more lines each              the other views are unchanged
+                                   clocks
+   ==============================  ==============================  ==============================  ==========================================
+
+The worst hold of 3.2 at FF, 6.5 ps, now lies on a path from ``aclk`` to
+``clk``, so 0.5 to 2.5 ps remain when the chip is timed flat with the pins
+at the edge of the tolerance (Section 6). So does that of 4.1, 9.6 ps
+against 9.7 ps for 4.0, while 1.5 and 2.1 keep the worst hold of 1.4 and
+2.0. A top built on the views of 1.4, 2.0, 3.1 or 4.0 takes the new
+constraint files and must hold the two clock pins within the tolerance
+(Section 4.3). The constraint views of the releases before stay under
+``views/1_4``, ``views/1200/2_0``, ``views/tall_3_1/3_1`` and
+``views/rf64/4_0``.

@@ -13,7 +13,8 @@ filter arithmetic, is given in the YUV Texture Sampler Specification.
 
 An edge is a rising edge of ``clk``. The register clock ``aclk`` is ``clk``
 divided by two outside the block, and its rising edges coincide with every
-other ``clk`` edge. A transfer on a valid/ready interface completes at an
+other ``clk`` edge, within 20 ps at the pins (YUV Sampler Integration
+Notes, Section 4.3). A transfer on a valid/ready interface completes at an
 edge of its clock at which both valid and ready are high, and the edge is
 said to accept it. All inputs are sampled at edges, and all outputs change
 only after edges.
@@ -106,7 +107,7 @@ power-up reset with the register reset values.
 
 With ``scan_en`` high, the 16 chains shift one bit per edge from
 ``scan_in[i]`` to ``scan_out[i]``, every clock gate is open, and both clock
-pins are driven in phase at 200 MHz. With ``scan_en`` low the chains are in
+pins are driven at 200 MHz, in phase within 20 ps. With ``scan_en`` low the chains are in
 functional mode. ``scan_out`` is low until the chains are stitched in the
 layout.
 

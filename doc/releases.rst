@@ -12,10 +12,12 @@ YUV Sampler Releases
 The ``yuv_sampler`` block is the footprint-assembly texture sampler of one
 texture unit, hardened as one flat ASAP7 block with ten SRAM banks. It is
 routed, streamed to GDS and handed off in four product lines. The
-1.125 GHz line holds releases 1.0 to 1.4, release 2.0 is the 1.2 GHz
-grade, releases 3.0 and 3.1 are the tall derivative, and release 4.0 is
-the register-file derivative, whose banks are each built from two 64-word
-macros.
+1.125 GHz line holds releases 1.0 to 1.5, releases 2.0 and 2.1 are the
+1.2 GHz grade, releases 3.0 to 3.2 are the tall derivative, and releases
+4.0 and 4.1 are the register-file derivative, whose banks are each built
+from two 64-word macros. Releases 1.5, 2.1, 3.2 and 4.1 are the layouts
+of 1.4, 2.0, 3.1 and 4.0 without change, signed off with a phase
+tolerance of 20 ps between the two clock pins.
 
 The repository holds the frozen design of release 1.0 and, under
 ``eco/``, the changes of releases 1.1 to 1.4. Release 1.1 adds an
@@ -36,7 +38,7 @@ the bump array (``tall_3_1/``). Release 4.0 is the
 1.2 RTL with the bank wrapper of ``rf64/`` at 888.9 ps, laid out anew in
 a core of 153.792 x 96.12 um with twenty macros and its own floorplan,
 pins, grid, feed points, spare centres and tree. ``make signoff`` builds
-and signs off all nine, side by side.
+and signs off all thirteen, side by side.
 
 2 Releases
 ==========
@@ -150,6 +152,14 @@ the 1.3 stages with the grade's recovery stage run on its routed database
 same netlist with the floorplan, pins and power grid of ``tall_3_1/`` and
 the other stages of 3.0 (YUV Sampler Floorplan, Section 19).
 
+Releases 1.5, 2.1, 3.2 and 4.1 build nothing of their own. Their
+configurations name the final DEF and GDS of 1.4, 2.0, 3.1 and 4.0 and
+read ``constraints/clock_phase.sdc`` after each mode's constraints, and
+``make views`` and the views targets of each line write their
+constraint views with it and those of the release before without it.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` stay as they were,
+since every earlier release is built from them.
+
 ``make rf64-4.0`` builds the register-file derivative under
 ``build/rf64_4_0``. A copy of the 1.2 sources with the bank wrapper of
 ``rf64/`` is synthesized with the 64-word macro, the stages of 1.0 lay it
@@ -221,6 +231,8 @@ The make targets are listed below. Build results go to ``build/``.
    ``make hold-report``            hold cells by class
    ``make port-report``            port slack
    ``make corner-compare``         the flow's slack against the sign-off parasitics, with ``SPEF_DIR``
+   ``make crossing-report``        the slack between ``clk`` and ``aclk`` in each direction, at SS
+                                   and FF in both modes, with the phase tolerance and ``SPEF_DIR``
    ``make bench``                  the testbench
    ``make mutants``                the mutant runs
    ``make early``                  the early sign-off run on the placed DEF
@@ -232,6 +244,9 @@ The make targets are listed below. Build results go to ``build/``.
                                    equal in form to that of 1.1
    ``make drc-windows-1.3``        the same as ``drc-windows`` for the cells that 1.3 changed, which
                                    lie over the whole die
+   ``make drc-windows-1.4``        the parts of the 1.4 supply change, the difference of the 1.3
+                                   and 1.4 GDS on M7 to M9, that the windows of the 1.5 sign-off
+                                   held
    ``make equivalence-1.2``        the 1.2 final netlist against the 1.2 RTL with the equivalence
                                    tool, inconclusive in the first 1.2 release run
    ``make frozen-exceptions-1.1``  the frozen section of the 1.1 configuration, from the change's
@@ -287,13 +302,17 @@ its grade from the grade file, and includes the locked limits of its
 grade unchanged, 4.0 those of the 64-word derivative
 (``signoff/yuv_sampler_rf64.limits.toml``). The outline goals of the
 1.6:1 slot stand in ``signoff/yuv_sampler.outline_wide.toml`` for 1.0 to
-2.0, and 3.0, 3.1 and 4.0 hold their own.
+2.1, and 3.0 to 4.1 hold their own. The grade files of 1.5, 2.1, 3.2 and
+4.1 read ``constraints/clock_phase.sdc`` after each mode's constraints.
+Their configurations have no frozen section, since each names the very
+files of the release before, which the command refuses as a start of
+itself.
 
 .. table::
 
-   =======  ==================================  ========================================
+   =======  ==================================  ==============================================
    Release  Configuration                       Grade file
-   =======  ==================================  ========================================
+   =======  ==================================  ==============================================
    1.0      ``signoff/yuv_sampler.toml``        ``signoff/yuv_sampler.grade_1125.toml``
    1.1      ``signoff/yuv_sampler_1_1.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    1.2      ``signoff/yuv_sampler_1_2.toml``    ``signoff/yuv_sampler.grade_1125.toml``
@@ -302,7 +321,11 @@ grade unchanged, 4.0 those of the 64-word derivative
    3.0      ``signoff/yuv_sampler_3_0.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    3.1      ``signoff/yuv_sampler_3_1.toml``    ``signoff/yuv_sampler.grade_1125.toml``
    4.0      ``signoff/yuv_sampler_4_0.toml``    ``signoff/yuv_sampler.grade_1125.toml``
-   =======  ==================================  ========================================
+   1.5      ``signoff/yuv_sampler_1_5.toml``    ``signoff/yuv_sampler.grade_1125_phase.toml``
+   2.1      ``signoff/yuv_sampler_2_1.toml``    ``signoff/yuv_sampler.grade_1200_phase.toml``
+   3.2      ``signoff/yuv_sampler_3_2.toml``    ``signoff/yuv_sampler.grade_1125_phase.toml``
+   4.1      ``signoff/yuv_sampler_4_1.toml``    ``signoff/yuv_sampler.grade_1125_phase.toml``
+   =======  ==================================  ==============================================
 
 5 Targets
 =========
@@ -314,7 +337,9 @@ The table below gives each target of the requirements against the figure
 measured on the final database of the 1.4 release run (clean clone of
 main, design commit e014f01, ``runs/release_1_4.rst``). Release 1.4 has
 the cells, wires and timing of 1.3, whose release run gave the same
-figures but for the drop.
+figures but for the drop. Release 1.5 is that database, and the release
+run of 1.5 (design commit a3d7f24, ``runs/release_1_5.rst``) gave the
+same figures with the phase tolerance between the clocks.
 
 .. table::
 
@@ -509,6 +534,28 @@ In every line the drop and the power rest on the memories' typical-only
 views and on the allowances of the limits (2.0 mW for each 128-word bank,
 1.2 mW for each 64-word macro), so they are estimates.
 
+5.5 Releases 1.5, 2.1, 3.2 and 4.1
+----------------------------------
+
+The figures of releases 1.5, 2.1, 3.2 and 4.1 are listed below, from
+their release run, each against the release whose database it is and
+with the goals of that release. The paths between the clocks carry the
+tolerance of 20 ps.
+
+.. table::
+
+   ===================================  ===========  ===========  ===========  ===========
+   Figure                               1.5          2.1          3.2          4.1
+   ===================================  ===========  ===========  ===========  ===========
+   Setup slack, SS                      +15.9 ps     +13.3 ps     +21.6 ps     +14.8 ps
+   Hold slack, FF                       +10.2 ps     +7.0 ps      +6.5 ps      +9.6 ps
+   Hold of the release before, FF       +10.2 ps     +7.0 ps      +12.9 ps     +9.7 ps
+   Between the clocks, setup SS         +87.8 ps     +23.1 ps     +99.3 ps     +55.5 ps
+   Between the clocks, hold FF          +11.0 ps     +8.2 ps      +6.6 ps      +9.6 ps
+   Power, TT, workload (estimate)       68.29 mW     71.56 mW     67.75 mW     75.13 mW
+   Sign-off, ``--release``              PASS, PASS   PASS, PASS   PASS, PASS   PASS, PASS
+   ===================================  ===========  ===========  ===========  ===========
+
 6 Status
 ========
 
@@ -519,8 +566,17 @@ The specification, the reference model and the RTL at 32 lanes (frozen
 with the RTL of commit 8154577) are closed. So are the testbench with its
 mutant and coverage bars, the constraints, the floorplan at the 52 %
 outline, the hold repair by cause, the layout to GDS, the hand-off views
-and their read-back, releases 1.0, 1.1 and 1.2, release 2.0, release 3.0
-and release 4.0.
+and their read-back, releases 1.0 to 1.2, 1.4 and 1.5, releases 2.0 and
+2.1, releases 3.0 to 3.2, and releases 4.0 and 4.1.
+
+In the release run of 1.5, 2.1, 3.2 and 4.1 (clean clone of main, design
+commit a3d7f24, ``runs/release_1_5.rst``) the thirteen configurations
+gave SIGNOFF PASS but 1.3 (OPEN on its goals), and ``--release`` passed
+on 1.5, 2.1, 3.2 and 4.1, with ``faults``, ``goals`` and ``record``
+passing and ``rebuilt`` on every line's views. The nine final DEFs equal
+those of their release runs byte for byte (``make release-defs``), and
+every own check passed, the report of the paths between the clocks
+included.
 
 In the 4.0 release run (clean clone of main, design commit 1b9eeaf,
 ``runs/release_4_0.rst``) the configurations of 1.0, 1.1, 1.2, 2.0, 3.0
@@ -626,24 +682,41 @@ The limits of release 3.0 are listed below, from the 3.0 release run.
   the corner bank that sign-off found at 2.21 % in the first layout
   (``runs/tall_floorplan.rst``, Section 4).
 
+The limits of releases 1.5, 2.1, 3.2 and 4.1 are listed below, from
+their release run.
+
+- The chip's spine must hold ``aclk`` within 20 ps of ``clk`` at the pins
+  at SS and at FF, and only the chip's own timing can check it, since the
+  timing views hold no check between the clock pins. With the advances
+  equal to the means at a corner, 7.8 ps or more of it is left for the
+  spine.
+- In 3.2 the worst hold at FF, 6.5 ps, lies between the clocks, so 0.5
+  to 2.5 ps remain once flat timing at the top reads 4 to 6 ps worse.
+- TT is not timed, and the tolerance there rests on SS and FF.
+- Every limit of 1.4, 2.0, 3.1 and 4.0 holds for the release on its
+  database, the drop misses over the bump array included.
+
 8 Hand-off views
 ================
 
-Release 1.3 hands off the views that ``make views`` builds in
-``build/views`` from its final database. These are the GDS with empty bank
-cells, the LEF abstract, the Liberty views at SS, TT and FF, the netlist
-with and without supplies, the SPEF of each corner, the constraints of
-both modes, and the slice placement script with its slot table. The
-abstract, the Liberty views, the constraints and the slice placement files
-are also committed under ``views/``. The views hold RVT cells, so the top
-reads the RVT Liberty and layouts of the kit as well.
+Release 1.5 hands off the views that ``make views`` builds in
+``build/views`` from its final database, that of 1.4. These are the GDS
+with empty bank cells, the LEF abstract, the Liberty views at SS, TT and
+FF, the netlist with and without supplies, the SPEF of each corner, the
+constraints of both modes, and the slice placement script with its slot
+table. The abstract, the Liberty views, the constraints and the slice
+placement files are also committed under ``views/``. The views hold RVT
+cells, so the top reads the RVT Liberty and layouts of the kit as well.
 
-Release 2.0 hands off the views that ``make grade-views`` builds in
-``build/grade_2_0/views``, of the same kinds as those of 1.3, and commits
+Release 2.1 hands off the views that ``make grade-views`` builds in
+``build/grade_2_0/views``, of the same kinds as those of 1.5, and commits
 the ones that the top reads under ``views/1200`` (integration notes,
-Section 14). Release 3.0 hands off the views that ``make tall-views``
-builds in ``build/tall_3_0/views``, and commits the ones that the top
-reads under ``views/tall`` (integration notes, Section 15). The
+Section 14). Release 3.2 hands off those of ``make tall31-views`` under
+``views/tall_3_1`` and release 4.1 those of ``make rf64-views`` under
+``views/rf64`` (integration notes, Sections 15 and 17). The constraint
+views of these four releases carry the phase tolerance between the
+clocks, and those of 1.4, 2.0, 3.1 and 4.0 stay in the subfolders
+``1_4``, ``2_0``, ``3_1`` and ``4_0`` beside them. The
 constraints of every line's views are written with each port delay
 resolved to its clock and reference pin, so the top needs none of the
 scripts that the sign-off constraints source. The integration notes are

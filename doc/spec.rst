@@ -213,7 +213,13 @@ schedules of successive probes never collide.
 
 The core clock ``clk`` runs at 1.125 GHz. The register clock ``aclk`` is
 ``clk`` divided by two outside the block, so every transfer between them is
-timed as a synchronous path and no synchronizer is used. Both clocks enter
+timed as a synchronous path and no synchronizer is used. From releases
+1.5, 2.1, 3.2 and 4.1 on, ``aclk`` may reach its pin up to 20 ps before or
+after ``clk``, and every transfer between them is timed with that
+tolerance on top of the common uncertainty. The chip's clock spine keeps
+the two pins within it (YUV Sampler Integration Notes, Section 4.3), since
+each clock is advanced by its own mean insertion delay and the means
+differ by up to 12.2 ps. Both clocks enter
 at the southwest corner and are built to one insertion target. The targets
 are a core skew of 80 ps or less and an insertion delay of 350 ps or less
 from the corner pin. Each SRAM's read and write clocks are gated by the
@@ -230,8 +236,9 @@ cycle of a transfer are given in YUV Sampler Ports and Registers.
 
 The block has full scan in 16 chains balanced within one register,
 stitched by location after placement, with a lockup latch wherever a chain
-changes clock. In shift mode both clock pins are driven in phase at
-200 MHz and ``scan_en`` opens every clock gate. Every register group with
+changes clock. In shift mode both clock pins are driven at 200 MHz, in
+phase within the tolerance of Section 5, and ``scan_en`` opens every clock
+gate. Every register group with
 an enable is clock gated through ``clock_gate``.
 
 7 Floorplan and power

@@ -297,8 +297,8 @@ drc-windows-1.3`` read both draws.
    All draws: 11352 of 21000 cells of the change inside a window
 
 Both draws chose the same 36 windows, since the command draws them from
-the layout it reads and has no setting for another draw, so more runs
-would not have checked more. 9,648 cells lie outside them. On a grid of
+the layout it reads. Another draw needs ``--seed``, which was not used
+here (``runs/release_1_5.rst``, Section 6). 9,648 cells lie outside them. On a grid of
 10 um squares from the die's lower left corner, 108 squares hold changed
 cells and 86 of them hold unchecked ones. These are not checked for the
 deck's rules, and the router's own check of every wire and the sign-off

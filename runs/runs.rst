@@ -166,6 +166,24 @@ folder.
    release-1.4            e014f01   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_4.rst``
    ci-1.4                 5ce60c6   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
    ci-1.4-final           7310d1d   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_4.rst``
+   crossing-flow-1.4      (none)    report      n/a     n/a        +32.0     n/a       n/a    n/a         ``release_1_5.rst``
+   crossing-flow-2.0      (none)    report      n/a     n/a        +27.6     n/a       n/a    n/a         ``release_1_5.rst``
+   crossing-flow-3.1      (none)    report      n/a     n/a        +28.5     n/a       n/a    n/a         ``release_1_5.rst``
+   crossing-flow-4.0      (none)    report      n/a     n/a        +31.2     n/a       n/a    n/a         ``release_1_5.rst``
+   signoff-phase-first    (none)    sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
+   signoff-1.5-working    (none)    sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_5.rst``
+   signoff-2.1-working    (none)    sign-off    +13.3   0          +7.0      0         0      6,512       ``release_1_5.rst``
+   signoff-3.2-working    (none)    sign-off    +21.6   0          +6.5      0         0      6,455       ``release_1_5.rst``
+   signoff-4.1-working    (none)    sign-off    +14.8   0          +9.6      0         0      8,490       ``release_1_5.rst``
+   faults-1.5             4aa2a72   sign-off    n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
+   crossing-before-1.5    (none)    report      n/a     n/a        +31.0     n/a       n/a    n/a         ``release_1_5.rst``
+   crossings-1.5          (none)    report      +87.8   0          +11.0     n/a       n/a    n/a         ``release_1_5.rst``
+   drc-seed-1 to 6        244d532   sign-off    n/a     n/a        n/a       n/a       0      n/a         ``release_1_5.rst``
+   release-1.5            a3d7f24   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_5.rst``
+   release-2.1            a3d7f24   sign-off    +13.3   0          +7.0      0         0      6,512       ``release_1_5.rst``
+   release-3.2            a3d7f24   sign-off    +21.6   0          +6.5      0         0      6,455       ``release_1_5.rst``
+   release-4.1            a3d7f24   sign-off    +14.8   0          +9.6      0         0      8,490       ``release_1_5.rst``
+   ci-1.5                 244d532   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -350,3 +368,18 @@ bump array, and ir-crossings-1.4 estimated the drop at the shifts where a
 pad starts or stops covering an edge strap. The release-1.4-killed runs were the
 sign-off runs of 1.1, 3.1 and 4.0 in the release run, killed for want of
 memory with nine runs side by side, and run again in the same clone.
+
+The crossing-flow runs reported the paths between the two clocks on the
+final databases of 1.4, 2.0, 3.1 and 4.0 with the flow's own extraction
+and the constraints of those releases (hold at FF in the Hold column, the
+setup at SS is larger). The signoff-phase-first runs were the first
+sign-off of the four new configurations, stopped at their frozen
+section, and the signoff-1.5-working to 4.1-working runs their sign-off
+in the working copy, whose ``faults`` failed on a fault patch replaced
+during the run; faults-1.5 ran the two faults that replaced it. The
+crossing-before and crossings runs reported the paths between the clocks
+with the sign-off parasitics without and with the tolerance (1.5 shown;
+2.1 to 4.1 in the record). The drc-seed runs drew other windows of the
+layout deck on the 1.5 GDS. The release-1.5 to 4.1 runs are the
+thirteen-configuration release run with ``--release`` on the four, and
+ci-1.5 the CI run on a clean clone.
