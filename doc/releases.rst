@@ -84,7 +84,8 @@ The releases are listed below.
                                                                       overhanging an edge feeds its rail; 2 % met at
                                                                       the 32 lattice shifts of the bump array, missed
                                                                       at three shifts between them (2.08 % at worst,
-                                                                      pending). Views at the root of ``views/``
+                                                                      pending). Views shared with 1.5 but for the
+                                                                      constraints, under ``views/1_4``
    2.0      7c81aa8        c68fcce        ``runs/release_2_0.rst``    the 1.2 GHz grade, the 1.2 RTL laid out anew
                                                                       at 833.3 ps in the 1.2 slot, with 71.56 mW,
                                                                       3,702.7 um2, 1,586 hold cells and 5.7 % SLVT
@@ -104,6 +105,16 @@ The releases are listed below.
                                                                       out anew at 888.9 ps in a core of 153.792 x
                                                                       96.12 um, with 75.13 mW, 3,808.9 um2, 1,416
                                                                       hold cells and 5.7 % SLVT
+   1.5      a3d7f24        5e75a57        ``runs/release_1_5.rst``    the 1.4 database timed with a phase tolerance
+                                                                      of 20 ps between the clock pins; views at the
+                                                                      root of ``views/``, those of 1.4's constraints
+                                                                      under ``views/1_4``. The record commit also
+                                                                      changes the layout deck windows script
+   2.1      a3d7f24        5e75a57        ``runs/release_1_5.rst``    the 2.0 database with the same tolerance
+   3.2      a3d7f24        5e75a57        ``runs/release_1_5.rst``    the 3.1 database with the same tolerance, whose
+                                                                      worst hold at FF (6.5 ps) now lies between the
+                                                                      clocks
+   4.1      a3d7f24        5e75a57        ``runs/release_1_5.rst``    the 4.0 database with the same tolerance
    =======  =============  =============  ==========================  ===============================================
 
 3 Build
