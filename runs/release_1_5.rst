@@ -260,7 +260,9 @@ the count of windows but not which of them held the change; the record of
 
 ``.ci/run`` with an empty HOME on a clean clone of commit 244d532 passed
 in 419 s (7 min), while two ``--release`` runs and two ``drc`` draws
-shared the machine (run ci-1.5). CI_FINAL
+shared the machine (run ci-1.5). On a clean clone of a4786b4, which adds
+the records, documents and the windows script after it, it passed in
+294 s (4 min 54 s) with the machine idle (run ci-1.5-final).
 
 8 What was not run
 ==================

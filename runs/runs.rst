@@ -184,6 +184,7 @@ folder.
    release-3.2            a3d7f24   sign-off    +21.6   0          +6.5      0         0      6,455       ``release_1_5.rst``
    release-4.1            a3d7f24   sign-off    +14.8   0          +9.6      0         0      8,490       ``release_1_5.rst``
    ci-1.5                 244d532   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
+   ci-1.5-final           a4786b4   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -382,4 +383,4 @@ with the sign-off parasitics without and with the tolerance (1.5 shown;
 2.1 to 4.1 in the record). The drc-seed runs drew other windows of the
 layout deck on the 1.5 GDS. The release-1.5 to 4.1 runs are the
 thirteen-configuration release run with ``--release`` on the four, and
-ci-1.5 the CI run on a clean clone.
+ci-1.5 and ci-1.5-final the CI runs on clean clones.
