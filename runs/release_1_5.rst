@@ -38,23 +38,23 @@ pins, so no top timed with them sees these paths.
 ========
 
 ``constraints/clock_phase.sdc`` adds a tolerance of 20 ps to the
-uncertainty between the two clocks in both directions, 50 ps of setup
-and 28 ps of hold against 30 ps and 8 ps within each clock, and is read
-after the constraints of each mode. The tolerance covers the largest
-offset of the table, 12.2 ps, and leaves 7.8 ps for the mismatch of the
-chip's own spine. A first draft of 15 ps, with which the views were first
-written, would have left 2.8 ps in 3.1, and was dropped once the 3.1
-views gave their means, before any sign-off run. Releases 1.5, 2.1, 3.2 and 4.1 are the final databases
-of 1.4, 2.0, 3.1 and 4.0 without any change, each signed off with its own
-configuration (the limits and goals of the release before, the grade's
-modes with the tolerance, and two faults that widen the hold tolerance of
-one direction each to 60 ps and must fail ``slack``). Their constraint
-views carry the tolerance, and those of the releases before move to
-subfolders (``views/1_4``, ``views/1200/2_0``, ``views/tall_3_1/3_1``,
-``views/rf64/4_0``). The tolerance was fixed at 20 ps before the first
-sign-off of the four. ``make crossing-report`` reports the worst slack of
-the paths between the clocks in each direction, their endpoints by
-register group and the clock arrival behind each pin.
+uncertainty between the two clocks in both directions, 50 ps of setup and
+28 ps of hold against 30 ps and 8 ps within each clock, and is read after
+the constraints of each mode. The tolerance covers the largest offset of
+the table, 12.2 ps, and leaves 7.8 ps for the mismatch of the chip's own
+spine. A first draft of 15 ps, with which the views were first written,
+would have left 2.8 ps in 3.1, and was dropped once the 3.1 views gave
+their means, before any sign-off run. Releases 1.5, 2.1, 3.2 and 4.1 are
+the final databases of 1.4, 2.0, 3.1 and 4.0 without any change, each
+signed off with its own configuration (the limits and goals of the release
+before, the grade's modes with the tolerance, and two faults that widen
+the hold tolerance of one direction each to 60 ps and must fail
+``slack``). Their constraint views carry the tolerance, and those of the
+releases before move to subfolders (``views/1_4``, ``views/1200/2_0``,
+``views/tall_3_1/3_1``, ``views/rf64/4_0``). The tolerance was fixed at 20
+ps before the first sign-off of the four. ``make crossing-report`` reports
+the worst slack of the paths between the clocks in each direction, their
+endpoints by register group and the clock arrival behind each pin.
 
 3 Paths between the clocks
 ==========================
