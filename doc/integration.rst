@@ -310,7 +310,8 @@ pins, so a top that is timed with them does not see the paths between the
 clocks, and this check is the chip's only one of them. Sign-off times
 them at SS and FF. The worst slack of these paths in each direction, with
 the tolerance, is listed below (``make crossing-report`` on the final
-database with the sign-off parasitics, run CROSSING_RUN).
+database with the sign-off parasitics, release-1.5 run on a3d7f24,
+``runs/release_1_5.rst``).
 
 .. table::
 
