@@ -303,6 +303,6 @@ The runs before the release run are listed below, failed ones too.
                                        parasitics of the working runs
    crossings-1.5 to 4.1                the report with the tolerance, with the same          Section 3
                                        parasitics
-   views-check-1.5 to 4.1              the read-back of the four lines' views with the new   passed; hold of the constraints against the netlist
+   views-check-new                     the read-back of the four lines' views with the new   passed; hold of the constraints against the netlist
                                        constraint views                                      at FF +10.7, +7.4, +8.5 and +11.2 ps
    ==================================  ====================================================  ====================================================

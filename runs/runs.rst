@@ -179,6 +179,8 @@ folder.
    crossing-before-1.5    (none)    report      n/a     n/a        +31.0     n/a       n/a    n/a         ``release_1_5.rst``
    crossings-1.5          (none)    report      +87.8   0          +11.0     n/a       n/a    n/a         ``release_1_5.rst``
    drc-seed-1 to 6        244d532   sign-off    n/a     n/a        n/a       n/a       0      n/a         ``release_1_5.rst``
+   views-check-new        (none)    views       n/a     n/a        +7.4      n/a       n/a    n/a         ``release_1_5.rst``
+   drc-windows-1.4        5e75a57   report      n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
    release-1.5            a3d7f24   sign-off    +15.9   0          +10.2     0         0      6,470       ``release_1_5.rst``
    release-2.1            a3d7f24   sign-off    +13.3   0          +7.0      0         0      6,512       ``release_1_5.rst``
    release-3.2            a3d7f24   sign-off    +21.6   0          +6.5      0         0      6,455       ``release_1_5.rst``
@@ -381,6 +383,9 @@ during the run; faults-1.5 ran the two faults that replaced it. The
 crossing-before and crossings runs reported the paths between the clocks
 with the sign-off parasitics without and with the tolerance (1.5 shown;
 2.1 to 4.1 in the record). The drc-seed runs drew other windows of the
-layout deck on the 1.5 GDS. The release-1.5 to 4.1 runs are the
+layout deck on the 1.5 GDS, and drc-windows-1.4 looked for the 1.4
+supply change in the seven draws. The views-check-new runs read the views
+of 1.5, 2.1, 3.2 and 4.1 back with their new constraint views (the least hold of the
+constraints against the netlist at FF in the Hold column). The release-1.5 to 4.1 runs are the
 thirteen-configuration release run with ``--release`` on the four, and
 ci-1.5 and ci-1.5-final the CI runs on clean clones.
