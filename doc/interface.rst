@@ -62,10 +62,9 @@ held.
 The minimum length of the core reset is one ``clk`` cycle (``rst_n`` low at
 one edge). That edge clears every valid, ready, count, pointer and credit
 register of the core and the banks' read and write enables. Data registers
-keep their contents, so ``sample_y``, ``sample_cb``, ``sample_cr`` and
-``sample_tag`` are unknown from power-up until the first sample and keep
-the last sample after a core reset. The sample payload is defined only
-while ``sample_valid`` is high.
+are not reset, so ``sample_y``, ``sample_cb``, ``sample_cr`` and
+``sample_tag`` are unknown from power-up until the first sample. The sample
+payload is defined only while ``sample_valid`` is high.
 
 A fill accepted two or more edges before the reset edge has been written to
 its banks by the reset edge and is kept. A fill accepted at the edge just
