@@ -264,6 +264,12 @@ shared the machine (run ci-1.5). On a clean clone of a4786b4, which adds
 the records, documents and the windows script after it, it passed in
 294 s (4 min 54 s) with the machine idle (run ci-1.5-final).
 
+After the release, commit 69cef11 changed the text of Ports and Registers
+Section 2.1 alone (the sample payload after a core reset is no longer
+stated). No sign-off or layout run was made for it, since no design file
+changed. ``.ci/run`` with an empty HOME on a clean clone of 69cef11
+passed in 379 s (6 min 19 s) with the machine idle (run ci-text-2.1).
+
 8 What was not run
 ==================
 

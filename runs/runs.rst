@@ -187,6 +187,7 @@ folder.
    release-4.1            a3d7f24   sign-off    +14.8   0          +9.6      0         0      8,490       ``release_1_5.rst``
    ci-1.5                 244d532   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
    ci-1.5-final           a4786b4   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
+   ci-text-2.1            69cef11   CI          n/a     n/a        n/a       n/a       n/a    n/a         ``release_1_5.rst``
    =====================  ========  ==========  ======  =========  ========  ========  =====  ==========  ======================
 
 The IR run gave a static drop of 8.59 mV on VDD and 9.42 mV on VSS (1.23
@@ -388,4 +389,4 @@ supply change in the seven draws. The views-check-new runs read the views
 of 1.5, 2.1, 3.2 and 4.1 back with their new constraint views (the least hold of the
 constraints against the netlist at FF in the Hold column). The release-1.5 to 4.1 runs are the
 thirteen-configuration release run with ``--release`` on the four, and
-ci-1.5 and ci-1.5-final the CI runs on clean clones.
+ci-1.5, ci-1.5-final and ci-text-2.1 the CI runs on clean clones.
